@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers outside it, who worked concrete cases through the requirements
+and the plan and reported faults they could show. A second reading of the plan added cases S1 to S3. The table keeps
+each finding in our terms, the fix that went into the specification, and the test or run that covers it. A bench run
+is named by its plusargs (``test=NAME``), and a flow run by its record in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The first sweep after a core reset reads history that was never written. With the write pointer at 400 and a
+       delay of 1,200, the read position wraps to 1,258 and about 200 k-samples come from unwritten words.
+     - high
+     - A fill counter, cleared by the core reset and saturating at 511 words, bounds the oldest readable entry, and
+       the clamp in the History memory section of the specification uses it.
+     - ``test=core_reset`` (sweep at delay 1,500 before the history is full)
+   * - R2
+     - clk_qtr from a divider register and branch muxes reaches about 4.0 to 4.3 ns of insertion delay at ss, over the
+       3.5 ns limit, and clk_core would need padding to stay within 0.7 ns of it.
+     - high
+     - The divided clocks are clk_core through two ``sdlclkp`` gates enabled by the divider counter, as generated
+       clocks on the gate outputs. Scan opens the gates through the test enable, so there are no branch muxes.
+     - clock-tree run after CTS and after routing, at both corners (not run yet)
+   * - R3
+     - The SRAM address and mask pins carry a 0.04 ns max_transition that no driver meets at ss into 8 fF, so
+       ``electrical`` fails and repair_design stops with RSZ-0090. addr1[0] lies on the outer macro edge, about 1.6 mm
+       from the loop.
+     - high
+     - The flow reads a run-time copy of the macro view without that limit, the constraints set a max transition on
+       those pins, and the pins are listed under ``[[timing.macro_pin]]`` with the reason. The address distance in the
+       budget is 1.6 mm.
+     - flow run to placement and ``signoff --early``; the full timing group later
+   * - R4
+     - The locked ``cells = 76000`` lets synthesis hold 114,000 cells, three times the 38,000 estimate.
+     - high
+     - No change. 38,000 is an estimate, and synthesis settings alone move the count by half. The size is held by
+       choosing ``TAPS`` from the count at the first synthesis, without padding or cutting function.
+     - synthesis cell count per ``TAPS`` in runs/
+   * - R5
+     - Error subtraction, gain shift, update, delay subtraction and clamp in one loop cycle sum to about 17.4 ns at ss.
+     - medium
+     - The delay is subtracted at the timestamp, the recursion alone closes in one cycle with the prediction in
+       carry-save form, and the clamp moved into the read-address cycle.
+     - placed timing at ss with scan, gates, OCV and uncertainty
+   * - R6
+     - The delay measurement takes the wrong edge: a trigger while fringes of the old line still arrive gives an
+       interval of a few samples, a stale previous-phase bit in a gated decoder makes a false edge at wake, and a first
+       edge more than 2,048 samples late wraps the interval.
+     - medium
+     - The line and the measurement start at the first edge at least ``BLANK`` samples after the trigger, the decoder
+       runs on the free clock, the interval counter saturates at 2,047, and with no edge by 1,500 samples plus the
+       offset the delay is kept and ``NO_EDGE`` is set.
+     - ``test=delay``
+   * - R7
+     - A ``div_sync`` restart that loads the counter forward shortens a clk_qtr period to 3 cycles, and other phases
+       send 5 or 6 k-samples to a 4-lane beat.
+     - medium
+     - A restart only delays the next divided edges (clk_qtr at most 7 cycles), the packer queue holds three
+       k-samples per channel beyond two beats, and a restart out of phase sets ``DIVIDER_RESTART``.
+     - ``test=divider``
+   * - R8
+     - The clk_qtr gate can freeze ``m_axis_tvalid`` and ``m_axis_tlast`` high at the end of a line, so the FFT block
+       reads the last beat again in every clk_qtr cycle of the idle time.
+     - medium
+     - The clk_qtr gate closes only after a clk_qtr edge has cleared ``tvalid``.
+     - ``test=line_end``
+   * - R9
+     - A ``div_sync`` pulse during the core reset is lost if its register is reset, so the dividers keep their
+       power-up phase.
+     - medium
+     - The ``div_sync`` register and the divider counter have no functional reset.
+     - ``test=core_reset``
+   * - R10
+     - The ports on the divided clocks have no stated phase at the boundary, and a one-cycle difference from a
+       neighbour puts AXI capture inside the input window.
+     - high
+     - ``div_sync`` carries the divided clocks' phase. The Interface specification states the clk_core edge of the
+       first clk_half and clk_qtr edges after the sampling edge, and the integration notes ask the neighbours for the
+       same convention.
+     - ``test=divider``
+   * - R11
+     - With a gated decoder, the phase words of the trigger cycle and the next one or two are never decoded, so the
+       delay comes out one k-clock period long and the line loses its first k-samples.
+     - medium
+     - The input stage, the edge decoder and sweep control run on the free clock, and the trigger opens the idle gate
+       in the cycle in which it is taken.
+     - ``test=wake``
+   * - R12
+     - Status counters on clk_half sample clk_core pulses every other cycle, so 10 consecutive clamps count as 5.
+     - medium
+     - The counters sit on clk_core and are read over the synchronous path into the register file.
+     - ``test=wake`` (clamp every cycle, counter reads N)
+   * - R13
+     - The limits hold neither the trigger synchronizer's stage count nor a bound on the asynchronous inputs' delay.
+     - medium
+     - No change to the limits. The crossing entries in the sign-off configuration follow the implementation, with
+       the stage count from the MTBF calculation, and the specification states the ``max_delay`` bound that the
+       constraints apply.
+     - sign-off ``crossings``, ``constrained`` and ``sdc`` checks
+   * - S1
+     - A delay measured in a sweep takes effect after that sweep's first edges, so the loop smooths a step of the
+       delay into the line. With the active delay at 400, a measurement of 440 and edges 4 samples apart, the loop
+       sees 9,600, 9,604, then 9,568, and the read position stays about 35 samples off for tens of k-samples.
+     - medium
+     - The delay measured in one sweep becomes active at the next trigger, before any edge of that sweep is
+       timestamped, and the loop is seeded afresh from the line's first edge.
+     - ``test=delay`` (measured delay applied at the next trigger)
+   * - S2
+     - Nothing defines the end of a sweep. After 1,026 edges the packer holds two k-samples per channel, ``tlast`` is
+       never sent, the next line is shifted by two lanes, and the idle gate either never closes or closes on held
+       samples.
+     - medium
+     - ``LINE_LENGTH`` sets the line in beats, with ``tlast`` on the last one, and later edges are ignored. A line ends
+       short at a new trigger or after 256 valid words without an edge, padded with zero lanes (or a zero beat) and
+       marked by ``tlast``.
+     - ``test=line_end``
+   * - S3
+     - An asynchronous reset assertion corrupts the domain that stays out of reset. ``axi_aresetn`` asserted just
+       before a clk_core edge clears the gain and limit registers while the loop samples them, and ``core_rst_n``
+       clears ``m_axis_tvalid`` and the counters at any moment relative to the FFT block and the AXI read register.
+     - medium
+     - Both reset synchronizers assert and release synchronously, so every reset change follows a clock edge and is
+       timed. The configuration is sampled at the trigger, so an AXI reset in mid-sweep does not reach the loop.
+     - ``test=axi_reset``, ``test=core_reset``; sign-off timing with the resets' paths

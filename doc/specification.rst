@@ -1,0 +1,359 @@
+K-clock resampler specification
+===============================
+
+The k-clock resampler (``kclock_resampler``) sits between the converters of a swept-source OCT acquisition chip and its
+FFT line processor. The converters deliver the two polarization channels at a fixed time step, four samples per
+channel per clk_core cycle (320 MS/s). The Mach-Zehnder k-clock is sampled outside the block by a multiphase sampler
+into a 32-bit phase word per cycle. The block finds the rising fringe edges in that word, smooths their times into a
+read position with a second-order tracking loop, and interpolates both channels at that position with a cubic Farrow
+filter. The result is one k-linear sample (k-sample) per channel per fringe edge, at most one per clk_core cycle,
+packed four per channel into 128-bit beats on clk_qtr.
+
+We implement the block flat, as one level. Control and status sit behind a 32-bit AXI4-Lite slave on clk_half. Ports,
+registers and what is observable at them are in the Interface specification. This document gives the function, the
+arithmetic that the reference model (``model/``) reproduces bit for bit, and the physical plan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (module)
+     - Clock branch
+     - Function
+   * - ``input_stage``
+     - clk_core, free
+     - input registers for samples, phase word, valid and ``div_sync``, at the west pins
+   * - ``edge_decoder``
+     - clk_core, free
+     - bubble correction, rising-edge search, timestamp less the active delay, trigger synchronizer and sweep control
+   * - ``tracking_loop``
+     - clk_core, gated
+     - second-order loop recursion, read position
+   * - ``history``
+     - clk_core, free (write) and gated (read)
+     - write pointer, fill counter, read-position clamp, bank split, eight SRAM wrappers, read data registers, window
+       alignment
+   * - ``farrow_interpolator`` (two)
+     - clk_core, gated
+     - ``TAPS``-tap Farrow filter, cubic in the fraction, fixed coefficients
+   * - ``packer``
+     - clk_core gated, and clk_qtr
+     - k-sample queue, beat assembly with ``tlast`` and padding, stream output registers
+   * - ``axi_regs``
+     - clk_half
+     - AXI4-Lite slave and register file
+   * - ``clock_control``
+     - clk_core, free
+     - root scan mux, divider counter, divider and idle clock gates, wake logic
+   * - wrappers
+     -
+     - ``sram_256x32``, ``clock_gate``, ``clock_mux``, ``sync_cell``, ``reset_sync``
+
+Status counters sit on clk_core next to the events they count, and are read over the register file.
+
+Pipeline
+--------
+
+We call the clk_core rising edge at which the input register captures a word edge *n*, and the word itself
+*W(n)*. Only words with ``adc_valid`` high count. The write index *w(n)* of a valid word is the number of valid words
+captured since the core reset was released, modulo 512. Sample *j* (0 to 3) of a valid word has the sample index
+*4 w(n) + j* modulo 2048. A rising fringe edge found in *W(n)* passes these registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Content
+   * - n
+     - input registers
+     - samples, phase word, valid of *W(n)*
+   * - n+1
+     - edge timestamp and sweep control
+     - timestamp less the active delay, line and measurement decisions
+   * - n+2
+     - loop state
+     - error, prediction, period (the recursion closes in this one cycle)
+   * - n+3
+     - read position
+     - smoothed position of the edge
+   * - n+4
+     - SRAM read address
+     - clamp and bank split of the read position, latched inside all eight macros
+   * - n+5
+     - history data registers
+     - eight entries of the window
+   * - n+6 onwards
+     - alignment, interpolator, packer
+     - latency is free
+
+An edge therefore reaches registered history data at edge n+5, which is the limit of 5 clk_core cycles after the
+input register that the delay-match range is counted from. The write of *W(n)* happens at edge n+1, so the word is
+readable from edge n+2 on.
+
+Edge decoder
+------------
+
+Let *r[0..31]* be the phase word of a valid word and *q* the raw bit 31 of the previous valid word (1 after reset).
+Bubble correction is a three-bit majority:
+
+- *c[0] = maj(q, r[0], r[1])*
+- *c[i] = maj(r[i-1], r[i], r[i+1])* for i = 1 to 30
+- *c[31] = r[31]*
+
+A rising edge lies at bit *i* where *c[i] = 1* and the bit before it is 0, with *q* standing before bit 0. Where a
+word holds more than one rising edge, the lowest one is taken and the word is counted once in ``DROP_COUNT``. Words
+with ``adc_valid`` low have no edge and leave *q* unchanged.
+
+The timestamp of an edge at bit *i* of *W(n)* is *t = 32 w(n) + i* in eighths of a sample (14 bits, modulo 2^14).
+Positions inside the loop are in units of 2^-12 sample, 23 bits modulo 2^23 (2,048 samples). The loop input is
+
+*x = (t * 2^9 - D * 2^12) mod 2^23*
+
+where *D* is the active delay in whole samples.
+
+Sweep control
+-------------
+
+Sweep control runs on the free clock, so no trigger or edge is lost while the gated branch is stopped. It has three
+states: IDLE, WAIT (the trigger has been seen, the line has not started) and LINE.
+
+*Trigger.* ``sweep_trig`` passes a synchronizer of *S* = 2 flip-flops on clk_core (section Trigger synchronizer).
+If stage 1 first samples it high at edge *j*, the trigger is taken at edge *m = j + S*, on the rising edge of the
+synchronized level. The trigger's sample index is *s_trig = 4 (w(m) - S)* modulo 2048, where *w(m)* is the write index
+that a valid word captured at edge *m* has. Words captured at edges *m* and later belong to the new sweep. When the
+trigger is taken and ``CTRL.ENABLE`` is 1:
+
+1. A line in progress ends as a short line, after the k-samples of words captured before edge *m*.
+2. The configuration is sampled for the whole sweep: loop gains, nominal period, delay, delay limits, offset,
+   blanking and line length, and ``CTRL.DELAY_HOLD``.
+3. The active delay becomes ``DELAY`` if ``DELAY_HOLD`` is set or no delay has been measured since the core reset,
+   and otherwise the delay measured in the previous sweep. ``DELAY`` values above 1,500 are taken as 1,500.
+4. The interval counter starts at *4 S* for *W(m)* and the state becomes WAIT.
+
+With ``CTRL.ENABLE`` at 0 the trigger is ignored.
+
+*Interval.* The interval counter gives each valid word its distance from the trigger. It is *4 S* for the first word
+of the sweep and advances by 4 for each later valid word, saturating at 2,047. An edge at bit *i* of a word with
+interval count *c* has the interval *I = min(c + floor(i / 8), 2047)* samples.
+
+*Line start and delay measurement.* In WAIT, the first edge with *I* >= ``BLANK`` starts the line. If
+*I* <= 1,500 + ``OFFSET``, the measured delay becomes *clamp(I - OFFSET)*, limited below by ``DELAY_MIN`` and then
+above by the smaller of ``DELAY_MAX`` and 1,500. The measured delay takes effect at the next trigger. If *I* is larger,
+the measurement fails, ``STATUS.NO_EDGE`` is set and the delay is kept. A valid word without a starting edge whose
+interval count has reached 2,047 ends the sweep without a line (state IDLE) and sets ``STATUS.NO_EDGE``.
+
+*Line.* The starting edge gives k-sample 0 of the line, and every later edge in LINE gives the next one. The line is
+full after *N = 4 L* k-samples, with *L* = ``LINE_LENGTH`` beats (0 means 1,024). It ends short at a new trigger, or at
+the 256th consecutive valid word without an edge. The state then becomes IDLE and edges are ignored until the next
+trigger. Every line end counts in ``LINE_COUNT``, and a short one in ``SHORT_LINE_COUNT`` too.
+
+The trigger also marks the history: bit 15 of the entry of sample 0 of the first valid word captured at or after edge
+*m* is set.
+
+Tracking loop
+-------------
+
+The loop sees the edges of a line only. Gains are shifts: ``KP`` (0 to 7) and ``KI`` (0 to 15). *T0* is
+``NOMINAL_PERIOD`` in units of 2^-12 sample (20 bits). All sums are modulo 2^23 unless stated.
+
+For the starting edge of a line (seed):
+
+- read position *p = x*
+- period *T = T0*
+- prediction *s = x + T0*
+
+For every later edge, with the state *s, T* of the edge before:
+
+- error *e* = the low 16 bits of *(x - s)*, read as a signed number (plus or minus 8 samples)
+- *p = s + (e >>> KP)*
+- *s' = s + T + (e >>> KP) + (e >>> KI)*
+- *T' = (T + (e >>> KI)) mod 2^20*
+
+Here ``>>>`` is an arithmetic shift right (rounding towards minus infinity) and shifted values are sign-extended to 23
+bits. Note that *s'* is computed from the unwrapped sum, not from *T'*. An error beyond plus or minus 8 samples wraps,
+which only happens when the loop has lost lock.
+
+In the RTL the prediction is kept in carry-save form, so the recursion holds one 16-bit carry-propagate adder for *e*,
+the two shifts and a carry-save tree. This changes no bit of the result, because *e* is formed from the full modular sum
+before it is shifted. The read position *p* is completed one cycle later (edge n+3).
+
+History memory
+--------------
+
+Each channel has four SRAM banks of 256 words of 32 bits. An entry is 16 bits: the sample in bits 13 to 0, the
+overrange flag in bit 14 (sample at -8,192 or +8,191) and the sweep marker in bit 15. Sample index *s* lies in pair
+*s / 2*, bank *(s / 2) mod 4*, word *s / 8*. The lower sample of a pair is in bits 15 to 0 of the word.
+
+*Write.* *W(n)* is written at edge n+1, two words per channel: pairs *2 w* and *2 w + 1*, which are banks 0 and 1
+when *w* is even and banks 2 and 3 when *w* is odd, at word address *w / 2*.
+
+*Clamp.* The window of a k-sample is *TAPS* consecutive samples from *s0 = floor(p) - (floor(TAPS / 2) - 1)*. The
+clamp is computed in the cycle before the read edge n+4 with *V*, the number of valid words captured up to edge n+2,
+modulo 512, and *F*, the same count saturating at 511:
+
+- age *a = (4 V - s0) mod 2048*
+- if *a < TAPS* or *a >= 1792*, the window is too new and *a* becomes *TAPS*
+- else if *a > 4 F*, the window is too old and *a* becomes *4 F*
+- *s0 = (4 V - a) mod 2048*
+
+A clamped k-sample has its fraction set to 0 and counts in ``CLAMP_COUNT``. With *4 F < TAPS* (the history holds
+fewer samples than a window) every tap reads 0 and the k-sample counts as clamped. The newest entry that a window can
+reach was therefore written one edge before the read, and the oldest is never older than the core reset or the word
+that the same edge may overwrite.
+
+*Read.* With *P0 = s0 / 2*, bank *b* of both channels reads word *P0 / 4*, plus 1 when *b < P0 mod 4*. The eight
+entries *E[0..7]* are the low and high halves of pairs *P0* to *P0 + 3*, in that order, and tap *m* of the window is
+*E[(s0 mod 2) + m]*.
+
+Farrow interpolator
+-------------------
+
+The fraction is *mu = floor(p / 2^4) mod 2^8* (8 bits, unsigned). For taps *x_m* (14-bit signed), the fixed
+coefficients *C[m][k]* (signed, 12 fraction bits) give
+
+- *V_k = (sum over m of C[m][k] x_m) >>> 10* for k = 0 to 3
+- *y = V_3*, then three times *y = ((y mu) >>> 8) + V_k* for k = 2, 1, 0
+- k-sample = *y* saturated to 16 bits
+
+All intermediate values are exact, so the RTL sizes every width for the worst input. The k-sample is four times the
+interpolated 14-bit value. A k-sample whose window holds an overrange entry counts in ``OVERRANGE_COUNT``, and one
+whose window holds a sweep marker in ``MARKER_COUNT``.
+
+The coefficients come from ``model/coefficients.py``, which also writes them into ``rtl/farrow_coefficients.vh``.
+Tap offsets run from *-(floor(TAPS / 2) - 1)* to *TAPS - floor(TAPS / 2)* around *floor(p)*. For 4 taps they are the
+cubic Lagrange polynomials. For 5 and 6 taps they are the least-squares cubic fit, over 256 fractions
+*mu = (k + 0.5) / 256*, of a Hann-windowed sinc of length *TAPS*, normalized to unit gain at every fraction. Each is
+rounded to the nearest multiple of 2^-12, halves away from zero. ``TAPS`` is 6 in this design.
+
+Packer
+------
+
+K-sample *j* of a line goes to lane *j mod 4* of beat *j / 4*, channel 0 in ``tdata[16k+15:16k]`` and channel 1 in
+``tdata[64+16k+15:64+16k]`` for lane *k*. A full line carries ``tlast`` on beat *L - 1*. A short line fills its last
+beat with zero lanes, or adds a beat of zeros when its length is a multiple of four, and sets ``tlast`` there.
+
+At every clk_qtr edge the packer presents the next complete beat, if there is one, for exactly one clk_qtr cycle.
+``tdata`` keeps its value while ``tvalid`` is low, and ``tlast`` is low then. The queue holds 11 k-samples per
+channel: two beats plus the three extra k-samples that a clk_qtr period lengthened by a divider restart can bring. A
+k-sample that finds the queue full is dropped and sets ``STATUS.PACKER_OVERFLOW``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup / hold uncertainty
+   * - clk_core
+     - port, west edge
+     - 12.5 ns
+     - 0.4 / 0.05 ns
+   * - clk_half
+     - root clock through a gate open one cycle in two
+     - 25 ns
+     - 0.8 / 0.05 ns
+   * - clk_qtr
+     - root clock through a gate open one cycle in four
+     - 50 ns
+     - 1.0 / 0.05 ns
+   * - scan_clk
+     - port, west edge, shift mode only
+     - 40 ns
+     - 0.4 / 0.05 ns
+
+The requirements give no setup uncertainty for scan_clk, so we take clk_core's. The root mux selects clk_core or
+scan_clk. Four ``sdlclkp`` gates follow it: one always open for the free clk_core branch, the idle gate for the gated
+branch, and the two divider gates. Every clock therefore passes one mux and one gate before its tree, and the rising
+edges of all three functional clocks coincide. clk_half and clk_qtr are generated clocks on the divider gates' outputs
+(edges 1, 2, 5 and 1, 2, 9 of clk_core). All three are timed as one synchronous group, with no multicycle path.
+
+*Divider.* A 2-bit counter on the free branch enables the divider gates. Neither it nor the ``div_sync`` register has
+a functional reset, so a pulse is honoured in every reset state. Let *E0* be the clk_core edge at which the input
+register captures ``div_sync`` high. The next clk_half edge is then *E0 + 2* and the next clk_qtr edge *E0 + 4*, and
+they repeat every 2 and 4 cycles. No edge is moved earlier, so a clk_qtr period can only lengthen, to 7 cycles at most,
+and a clk_half period to 3. A restart is aligned when *E0* is a clk_qtr edge. It then changes nothing, and otherwise it
+sets ``STATUS.DIVIDER_RESTART``. Until the first pulse after power-up the divided clocks have no defined phase.
+
+*Idle.* The idle gate stops the loop, the read side, the interpolators and the clk_core side of the packer when sweep
+control is IDLE, the pipeline holds no k-sample or line end, the packer queue is empty and ``tvalid`` is low. The
+clk_qtr gate also closes then, but only after a clk_qtr edge has cleared ``tvalid``. The trigger opens both gates in
+the cycle in which it is taken. The dividers, clk_half, the input stage, sweep control, the write path and the wake
+logic keep running, so the history keeps recording and the next sweep can reach back by the full delay.
+
+Resets and modes
+----------------
+
+``core_rst_n`` resets the clk_core and clk_qtr logic, and ``axi_aresetn`` the AXI slave and the register file. Each
+passes a ``reset_sync`` of two flip-flops in its own domain, which makes both its assertion and its release
+synchronous. Every register change that a reset causes therefore follows a clock edge and is timed with the rest of
+the synchronous group, including registers read by the other reset domain and registers that drive ports. The
+Interface specification states what each reset alone does.
+
+The modes are ``func`` and ``shift``. In shift, ``scan_mode`` selects scan_clk at the root mux, ``scan_en`` opens every
+clock gate through its test enable, so all trees carry scan_clk and the dividers are bypassed, and ``scan_mode`` holds
+both reset synchronizer outputs inactive. The shift constraints create scan_clk alone. Scan has 8 chains, balanced and
+stitched by location, with ``scan_in[7:0]`` and ``scan_out[7:0]`` on the west edge. No chain ends on a synchronizer's
+first stage.
+
+Trigger synchronizer
+--------------------
+
+The stage count *S* = 2 is taken from the MTBF calculation below.
+
+Floorplan
+---------
+
+Utilization is standard cells, taps and macros over the core area, at 45%. The outline is a 1.5:1 rectangle, long side
+east-west. The two rows of macros face the middle band, where the loop and the write path sit: channel 0 in the north
+row (R0, read data towards the north band and its interpolator), channel 1 in the south row (MX). Bank *b* of both
+channels shares a column, because both get the same read address. The input stage, the clock root and the scan pins
+sit at the west edge, the AXI slave under the north pins and the packer at the east edge. Signals route on met1 to
+met4, power on met4 and met5, and only met5 crosses the macros.
+
+Timing budgets
+--------------
+
+At ss, 1.60 V, 100 C, a full adder or a mux4 takes about 1.2 ns and a scan flip-flop adds about 0.18 ns to a path. Of
+12.5 ns, 0.4 ns goes to uncertainty, about 0.6 ns to the 5% derate and about 1 ns to clock-to-output and setup, which
+leaves about 10.5 ns of logic and wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - west pin to input register
+     - 12.5 - 5.6 - 0.4 = 6.5 ns, so the input registers sit at the west pins
+   * - timestamp less delay (n to n+1)
+     - bubble correction, priority encoder and a 23-bit subtraction, about 9 ns
+   * - loop recursion (n+1 to n+2)
+     - 16-bit subtraction, shift, carry-save tree of five operands, about 10 ns
+   * - read position to the macros' read address (n+3 to n+4)
+     - clamp, bank split and up to 1.6 mm of wire, about 9 ns
+   * - dout1 to history data register
+     - from the falling edge, about 5.2 ns, so the registers sit at the pins
+   * - AXI pin to register
+     - 25 - 13.0 - 0.8 = 11.2 ns, and 25 - 12.5 - 0.8 = 11.7 ns to the pin
+   * - packer to east pin
+     - 50 - 20 - 1.0 = 29 ns
+
+The SRAM address and mask pins carry a 0.04 ns max_transition in the macro's Liberty, which no cell meets at ss. The
+flow gets a run-time copy of the view without it, and the constraints set a max transition on those pins. The macros
+have a typical view only, so they carry a 10% derate, and figures that rest on them are estimates.
+
+Clock tree budget: each clock passes the root mux (about 0.45 ns at ss) and one gate (about 0.55 ns), which leaves
+about 2.5 ns of the 3.5 ns insertion limit for a trunk across the die and its leaves. Skew is at most 0.6 ns within
+each clock and 0.7 ns between clk_core and either divided clock at crossing registers, at both corners.
+
+Power
+-----
+
+Idle (no sweep, no fringe edges, AXI idle, converter valid) standard-cell power must be at most 15% of full-load
+standard-cell power, both measured on the final netlist with extracted parasitics. Static IR drop is at most 3% per
+rail, with 6 mW per SRAM.
