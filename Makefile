@@ -1,0 +1,81 @@
+PROJECT_DIR := $(abspath .)
+BUILD_DIR := $(PROJECT_DIR)/build/flow
+FLOW_DIR := $(PROJECT_DIR)/flow
+VIEWS_DIR := $(BUILD_DIR)/views
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+NUM_CORES := 8
+OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
+export PROJECT_DIR BUILD_DIR FLOW_DIR VIEWS_DIR FLOW_HOME PLATFORM_DIR NUM_CORES
+
+include flow/config.mk
+
+# KIT
+export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export SC_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export PLACE_SITE := unithd
+export TAP_CELL_NAME := sky130_fd_sc_hd__tapvpwrvgnd_1
+export TIELO_CELL_AND_PORT := sky130_fd_sc_hd__conb_1 LO
+export TIEHI_CELL_AND_PORT := sky130_fd_sc_hd__conb_1 HI
+
+# SOURCES
+# design.json names the RTL. Without it, every file in rtl/ is taken, with rtl/ as the include folder.
+VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null \
+                   || ls rtl/*.v)
+VERILOG_FILES := $(abspath $(VERILOG_FILES))
+export VERILOG_FILES
+export VERILOG_INCLUDE_DIRS := $(PROJECT_DIR)/rtl
+
+STAGE = $(FLOW_DIR)/stage.sh
+COMMON_INPUTS = $(FLOW_DIR)/common.tcl $(SDC_FILE) $(PROJECT_DIR)/constraints/common.tcl \
+                $(VIEWS_DIR)/$(SRAM_MASTER).lef $(VIEWS_DIR)/$(SRAM_MASTER)_slow.lib $(VIEWS_DIR)/$(SRAM_MASTER)_fast.lib
+COMMON_VARIABLES = CORNERS SLOW_LIB_FILES FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+
+.PHONY: all views synth floorplan global-place place check-modes check-floorplan check-floorplan-fault early clean-flow
+all: place
+
+# VIEWS
+views:
+	@$(STAGE) views $(VIEWS_DIR)/$(SRAM_MASTER)_fast.lib "PDK_ROOT" $(FLOW_DIR)/prepare_views.sh -- \
+	    $(FLOW_DIR)/prepare_views.sh $(VIEWS_DIR)
+
+# SYNTHESIS
+ORFS_WORK = $(BUILD_DIR)/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+synth: views
+	@$(STAGE) synth $(BUILD_DIR)/1_synth.v "ABC_AREA ADDER_MAP_FILE SYNTH_ARGS ABC_CLOCK_PERIOD_IN_PS" \
+	    $(VERILOG_FILES) $(VIEWS_DIR)/$(SRAM_MASTER).lib $(PROJECT_DIR)/Makefile -- \
+	    $(FLOW_DIR)/synth.sh $(ORFS_WORK) $(BUILD_DIR)/1_synth.v
+
+# FLOORPLAN
+floorplan: synth
+	@$(STAGE) 2_1_floorplan $(BUILD_DIR)/2_1_floorplan.odb "$(COMMON_VARIABLES) CORE_WIDTH CORE_HEIGHT DIE_MARGIN" \
+	    $(COMMON_INPUTS) $(BUILD_DIR)/1_synth.v $(FLOW_DIR)/floorplan.tcl -- $(OPENROAD) $(FLOW_DIR)/floorplan.tcl
+	@$(STAGE) 2_2_macros $(BUILD_DIR)/2_2_macros.odb "$(COMMON_VARIABLES) SRAM_MASTER MACRO_HALO MACRO_COLUMN_GAP \
+	    MACRO_WEST_STRIP MACRO_OUTER_BAND MACRO_TOP_EDGE_GRID MACRO_TOP_EDGE_OFFSET" \
+	    $(COMMON_INPUTS) $(BUILD_DIR)/2_1_floorplan.odb $(FLOW_DIR)/macro_place.tcl -- $(OPENROAD) $(FLOW_DIR)/macro_place.tcl
+	@$(STAGE) 2_3_pins $(BUILD_DIR)/2_3_pins.odb "$(COMMON_VARIABLES) IO_PLACER_H IO_PLACER_V" \
+	    $(COMMON_INPUTS) $(BUILD_DIR)/2_2_macros.odb $(FLOW_DIR)/pin_place.tcl $(FLOW_DIR)/pins.tcl -- \
+	    $(OPENROAD) $(FLOW_DIR)/pin_place.tcl
+	@$(STAGE) 2_4_taps $(BUILD_DIR)/2_4_taps.odb "$(COMMON_VARIABLES) TAP_CELL_NAME MACRO_HALO" \
+	    $(COMMON_INPUTS) $(BUILD_DIR)/2_3_pins.odb $(FLOW_DIR)/tapcell.tcl -- $(OPENROAD) $(FLOW_DIR)/tapcell.tcl
+	@$(STAGE) 2_5_pdn $(BUILD_DIR)/2_5_pdn.odb "$(COMMON_VARIABLES) SRAM_MASTER" \
+	    $(COMMON_INPUTS) $(BUILD_DIR)/2_4_taps.odb $(FLOW_DIR)/pdn.tcl -- $(OPENROAD) $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+global-place: floorplan
+	@$(STAGE) 3_1_global_place $(BUILD_DIR)/3_1_global_place.odb "$(COMMON_VARIABLES) PLACE_DENSITY" \
+	    $(COMMON_INPUTS) $(BUILD_DIR)/2_5_pdn.odb $(FLOW_DIR)/global_place.tcl -- $(OPENROAD) $(FLOW_DIR)/global_place.tcl
+	@$(STAGE) 3_2_scan $(BUILD_DIR)/3_2_scan.odb "$(COMMON_VARIABLES) SCAN_CHAINS IO_PLACER_H IO_PLACER_V" \
+	    $(COMMON_INPUTS) $(BUILD_DIR)/3_1_global_place.odb $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/pins.tcl -- \
+	    $(OPENROAD) $(FLOW_DIR)/scan_stitch.tcl
+
+place: global-place
+	@$(STAGE) 3_3_resize $(BUILD_DIR)/3_3_resize.odb "$(COMMON_VARIABLES)" \
+	    $(COMMON_INPUTS) $(BUILD_DIR)/3_2_scan.odb $(FLOW_DIR)/resize.tcl -- $(OPENROAD) $(FLOW_DIR)/resize.tcl
+	@$(STAGE) 3_4_place $(BUILD_DIR)/3_4_place.odb "$(COMMON_VARIABLES) SETUP_SLACK_MARGIN" \
+	    $(COMMON_INPUTS) $(BUILD_DIR)/3_3_resize.odb $(FLOW_DIR)/repair_timing.tcl -- \
+	    $(OPENROAD) $(FLOW_DIR)/repair_timing.tcl
+
+clean-flow:
+	rm -rf $(BUILD_DIR)/stamps $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/*.odb $(BUILD_DIR)/1_synth.v $(ORFS_WORK)

@@ -1,0 +1,52 @@
+proc read_views {} {
+    define_corners {*}$::env(CORNERS)
+    foreach corner $::env(CORNERS) {
+        foreach file $::env([string toupper $corner]_LIB_FILES) {
+            read_liberty -corner $corner $file
+        }
+    }
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(SC_LEF)
+    foreach file $::env(ADDITIONAL_LEFS) {
+        read_lef $file
+    }
+}
+
+proc read_constraints {} {
+    read_sdc $::env(SDC_FILE)
+
+    # The flow leaves the scan enable free, so that the shift paths between scan flops get hold repair too.
+    unset_case_analysis [get_ports scan_en]
+
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc set_layers {} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+proc read_stage {name} {
+    read_views
+    read_db $::env(BUILD_DIR)/$name.odb
+    read_constraints
+    set_layers
+}
+
+proc write_stage {name} {
+    write_db $::env(BUILD_DIR)/$name.odb
+}
+
+proc report_stage {name} {
+    set file $::env(BUILD_DIR)/reports/$name.txt
+    file mkdir [file dirname $file]
+    sta::redirect_file_begin $file
+    report_design_area
+    report_tns -digits 3
+    report_wns -digits 3
+    report_checks -path_delay max -group_path_count 5 -format end -corner slow
+    report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3 -corner slow
+    report_checks -path_delay min -group_path_count 3 -format end -corner fast
+    report_check_types -max_slew -max_capacitance -max_fanout
+    sta::redirect_file_end
+}

@@ -1,0 +1,59 @@
+# DESIGN
+export DESIGN_NAME = kclock_resampler
+export DESIGN_NICKNAME = kclock_resampler
+export PLATFORM = sky130hd
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/shift.sdc
+
+# VIEWS
+export SRAM_MASTER = sky130_sram_1kbyte_1rw1r_32x256_8
+export ADDITIONAL_LEFS = $(VIEWS_DIR)/$(SRAM_MASTER).lef
+export ADDITIONAL_LIBS = $(VIEWS_DIR)/$(SRAM_MASTER).lib
+export CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS_DIR)/$(SRAM_MASTER)_slow.lib
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(VIEWS_DIR)/$(SRAM_MASTER)_fast.lib
+
+# SYNTHESIS
+# ABC_AREA selects the script that maps for delay. With no adder map and no ABC inside Yosys's own synth pass,
+# the adders are left to ABC, which builds faster carry logic than the kit's full-adder cells.
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 12500
+
+# FLOORPLAN
+# Utilization counts standard cells, taps and macros over the core. The eight macros take
+# 8 x 479.78 x 397.5 = 1,525,700 um2, and about 500,000 um2 of cells after scan, tree and repair gives
+# 2,025,700 / 0.45 = 4.50 mm2, which at 1.5:1 is 2,600 by 1,730 um.
+export CORE_WIDTH = 2600
+export CORE_HEIGHT = 1730
+export CORE_UTILIZATION_TARGET = 45
+export CORE_UTILIZATION_TOLERANCE = 3
+export CORE_ASPECT_RATIO = 1.5
+export DIE_MARGIN = 20
+
+# MACROS
+export MACRO_HALO = 10
+export MACRO_COLUMN_GAP = 60
+export MACRO_WEST_STRIP = 260
+export MACRO_OUTER_BAND = 230
+export MACRO_TOP_EDGE_GRID = 6.9
+export MACRO_TOP_EDGE_OFFSET = 0.8
+
+# PINS
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# SCAN
+export SCAN_CHAINS = 8
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
