@@ -250,20 +250,18 @@ def delay():
 
 # DIVIDER
 def divider():
-    recipe = Recipe("divider", 1650, seed=17)
+    recipe = Recipe("divider", 1900, seed=17)
     recipe.configure([(NOMINAL_PERIOD, ONE_EDGE_PER_CYCLE), (DELAY, 60), (LINE_LENGTH, 128)])
-    recipe.sustained_edges(40, 1400)
+    recipe.sustained_edges(40, 720)
     recipe.trigger(200)
 
-    # out-of-phase pulses in mid-line: 2, 3 and 1 cycles after a clk_qtr edge, then aligned
-    previous = 3
-    for pulse, expect_set in ((301, True), (340, True), (381, True), (421, False), (462, True)):
-        assert ((pulse - previous) % 4 == 0) != expect_set
+    # one edge per cycle: a pulse 3 cycles after a clk_qtr edge (a 7-cycle period), then an aligned one
+    for pulse, expect_set in ((342, True), (422, False)):
+        assert ((pulse - recipe.sync_pulses[-1]) % 4 == 0) != expect_set
         recipe.div_sync(pulse)
         recipe.read(pulse + 2, STATUS)
-        recipe.write(pulse + 2, STATUS, 0x200 if pulse in (381,) else 0)
+        recipe.write(pulse + 2, STATUS, 0x200 if pulse == 342 else 0)
         recipe.read(pulse + 10, STATUS)
-        previous = pulse
 
     # consecutive pulses between lines: the phase counts from the last one
     recipe.div_sync(800, 3)
@@ -271,15 +269,17 @@ def divider():
     recipe.write(804, STATUS, 0x200)
     recipe.read(812, STATUS)
 
-    # a second line with the pulses in the other order
+    # an edge every other cycle, so the queue drains between pulses 1, 2 and 3 cycles after a clk_qtr edge
     recipe.write(850, LINE_LENGTH, 64)
+    recipe.write(858, NOMINAL_PERIOD, 2 * ONE_EDGE_PER_CYCLE)
+    recipe.kclock(880, 1500, 64.0, offset=20.0)
     recipe.trigger(900)
-    previous = 802
-    for pulse in (1003, 1040, 1082, 1121):
+    for pulse in (1001, 1042, 1083, 1123, 1162):
         recipe.div_sync(pulse)
         recipe.read(pulse + 2, STATUS)
-        previous = pulse
-    recipe.read_all(1450)
+        recipe.write(pulse + 2, STATUS, 0x200)
+        recipe.read(pulse + 10, STATUS)
+    recipe.read_all(1650)
     return recipe
 
 
