@@ -319,6 +319,25 @@ def line_end():
     recipe.trigger(1600)
     recipe.read(1700, SHORT_LINE_COUNT)
     recipe.read(1708, LINE_COUNT)
+
+    # ENABLE at 0: a trigger in idle and one in mid-line are ignored
+    recipe.write(1740, CTRL, 0)
+    recipe.sustained_edges(1790, 2000)
+    recipe.trigger(1800)
+    recipe.write(1850, CTRL, 1)
+    recipe.write(1860, LINE_LENGTH, 16)
+    recipe.trigger(1900)
+    recipe.write(1920, CTRL, 0)
+    recipe.trigger(1940)
+    recipe.write(1980, CTRL, 1)
+
+    # a second trigger while waiting for the first edge restarts the measurement
+    recipe.phase(2000, 2150, 0)
+    recipe.trigger(2050)
+    recipe.trigger(2100)
+    recipe.sustained_edges(2150, 2300)
+    recipe.read(2250, DELAY_STATUS)
+    recipe.read(2258, STATUS)
     recipe.read_all(2450)
     return recipe
 
