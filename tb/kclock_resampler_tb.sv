@@ -88,7 +88,6 @@ module kclock_resampler_tb;
 
     string  test;
     real    period_ns;
-    bit     started;
     int     cycles;
     int     beat_count;
     int     request_count;
@@ -96,13 +95,6 @@ module kclock_resampler_tb;
     bit     figure;
     int     cycle;
     int     errors;
-
-    // clock
-    initial begin
-        clk_core = 1'b0;
-        wait (started);
-        forever #(period_ns / 2.0) clk_core = ~clk_core;
-    end
 
     task automatic report(input string text);
         errors++;
@@ -367,7 +359,7 @@ module kclock_resampler_tb;
         int handle;
         string kinds [4];
         kinds = '{"meta", "stim", "beats", "axi"};
-        started = 1'b0;
+        clk_core = 1'b0;
         errors = 0;
         cycle = 0;
         period_ns = 12.5;
@@ -460,7 +452,16 @@ module kclock_resampler_tb;
         $display("run %s: %0d cycles, %0d beats, %0d AXI requests, clk_core %0.3f ns", test, cycles, beat_count,
                  request_count, period_ns);
 
-        started = 1'b1;
+        // clock and watchdog start once the period is known
+        fork
+            forever #(period_ns / 2.0) clk_core = ~clk_core;
+            begin
+                #((cycles + 2000) * period_ns);
+                $display("BENCH FAIL: watchdog at cycle %0d", cycle);
+                $finish;
+            end
+        join_none
+
         for (cycle = 0; cycle < cycles; cycle++) begin
             @(negedge clk_core);
 
@@ -498,14 +499,6 @@ module kclock_resampler_tb;
             $display("BENCH PASS");
         else
             $display("BENCH FAIL: %0d errors", errors);
-        $finish;
-    end
-
-    // WATCHDOG
-    initial begin
-        wait (started);
-        #((cycles + 2000) * period_ns);
-        $display("BENCH FAIL: watchdog at cycle %0d", cycle);
         $finish;
     end
 
