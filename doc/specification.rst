@@ -304,7 +304,42 @@ first stage.
 Trigger synchronizer
 --------------------
 
-The stage count *S* = 2 is taken from the MTBF calculation below.
+The sweep trigger (``sweep_trig``) is asynchronous to clk_core and passes through two sky130_fd_sc_hd__dfxtp_1
+flip-flops in series (``u_sweep_sync``, module sync_cell) before sweep control uses it. We size the chain
+with the estimate of "Metastability and MTBF" (section "The odds"), which "Explaining two-flip-flop
+synchronizer and MTBF" gives in the same form:
+
+.. math:: \mathrm{MTBF} = \frac{e^{t/\tau}}{T_0 \, f_{clk} \, f_{data}}
+
+Each stage that feeds another one has t_r = 12.5 - 0.714 - 0.236 = 11.55 ns to resolve. The clock-to-Q
+(Q rising) and setup (D falling) are the worse edges of the ss, 1.60 V, 100 C Liberty at a 0.224 ns clock
+transition, 0.09 ns data transition and 0.0044 pF load. The last stage feeds sweep control logic that uses its whole
+cycle, so n stages give t = (n - 1) t_r, as in the two-flop example of the first document.
+
+Tau and T0 were measured at the same corner by ``tclsh spice/sync_mtbf/mtbf.tcl`` (ngspice on the cell's
+PDK netlist, about 100 s). It bisects the data-to-clock offset to the metastable point within 0.001 fs and
+fits t_cq = t0 - tau ln(dt) over dt = 1 to 100 fs for each D edge. Q keeps its old value while the latch is
+metastable, so only captures of the new value settle late. T0 is the offset window in which clock-to-Q
+exceeds its nominal value, exp((t0 - t_cq,nom) / tau), averaged over both edges. We use tau = 101.0 ps (the
+larger of the two edges) and T0 = 8.9 ps, with f_clk = 80 MHz and f_data = 400 kHz (two trigger edges per
+sweep at 200 kHz). One synchronizer per chip in 20,000 units over ten years requires 2.0 x 10^5 years.
+
+======  ==================  =====================  ===========================
+Stages  Settling time (ns)  MTBF (years)           Largest tau that meets (ps)
+======  ==================  =====================  ===========================
+1       0                   1.1 x 10^-10 (3.5 ms)  none
+2       11.55               5.2 x 10^39            329
+3       23.10               2.4 x 10^89            658
+======  ==================  =====================  ===========================
+
+Two stages are used. A stage count is accepted only if it meets the requirement with tau doubled, and two
+stages meet it up to 3.3 times the measured tau. The margin is needed because the netlist has no layout
+parasitics. Its nominal clock-to-Q is 407 ps against 714 ps in the Liberty, so the real tau is likely larger
+by a similar factor. The dfrtp_1 was not chosen because its reset devices give tau = 103.8 ps and an 822 ps
+clock-to-Q, and the chain needs no reset because two clock edges flush it.
+
+Scan insertion replaces both flip-flops by sky130_fd_sc_hd__sdfxtp cells, which were not characterized. Their
+added input mux sits ahead of the latch and is not expected to change tau much, and the margin above covers it.
 
 Floorplan
 ---------
