@@ -20,10 +20,9 @@ export TIEHI_CELL_AND_PORT := sky130_fd_sc_hd__conb_1 HI
 
 # SOURCES
 # design.json names the RTL. Without it, every file in rtl/ is taken, with rtl/ as the include folder.
-VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null \
-                   || ls rtl/*.v)
-VERILOG_FILES := $(abspath $(VERILOG_FILES))
-export VERILOG_FILES
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null \
+               || ls rtl/*.v)
+export VERILOG_FILES := $(abspath $(RTL_FILES))
 export VERILOG_INCLUDE_DIRS := $(PROJECT_DIR)/rtl
 
 STAGE = $(FLOW_DIR)/stage.sh
@@ -31,7 +30,7 @@ COMMON_INPUTS = $(FLOW_DIR)/common.tcl $(SDC_FILE) $(PROJECT_DIR)/constraints/co
                 $(VIEWS_DIR)/$(SRAM_MASTER).lef $(VIEWS_DIR)/$(SRAM_MASTER)_slow.lib $(VIEWS_DIR)/$(SRAM_MASTER)_fast.lib
 COMMON_VARIABLES = CORNERS SLOW_LIB_FILES FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 
-.PHONY: all views synth floorplan global-place place check-modes check-floorplan check-floorplan-fault early clean-flow
+.PHONY: all views synth floorplan global-place place check-floorplan check-floorplan-fault early clean-flow
 all: place
 
 # VIEWS
@@ -79,3 +78,24 @@ place: global-place
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/stamps $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/*.odb $(BUILD_DIR)/1_synth.v $(ORFS_WORK)
+
+# CHECKS
+CHECK_STAGE ?= 3_4_place
+check-floorplan:
+	CHECK_DB=$(BUILD_DIR)/$(CHECK_STAGE).odb CHECK_SETTINGS=$(FLOW_DIR)/config.mk \
+	    $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl | tee $(BUILD_DIR)/logs/check_floorplan.log | grep -v '^PASS'
+
+# The check must fail on a settings file that routes signals on met5, and on a database with one south macro
+# turned to R0.
+FAULT_DIR = $(BUILD_DIR)/fault
+check-floorplan-fault:
+	@mkdir -p $(FAULT_DIR)
+	@CHECK_DB=$(BUILD_DIR)/$(CHECK_STAGE).odb CHECK_SETTINGS=tests/cases/floorplan_settings_met5.mk \
+	    $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl > $(FAULT_DIR)/settings_met5.log 2>&1; \
+	    test $$? -eq 1 && grep 'FAIL layers: signals end at met5' $(FAULT_DIR)/settings_met5.log
+	@CHECK_DB=$(BUILD_DIR)/$(CHECK_STAGE).odb FAULT_DB=$(FAULT_DIR)/flip_macro.odb \
+	    $(OPENROAD) tests/cases/floorplan_flip_macro.tcl > $(FAULT_DIR)/flip_macro_write.log 2>&1
+	@CHECK_DB=$(FAULT_DIR)/flip_macro.odb CHECK_SETTINGS=$(FLOW_DIR)/config.mk \
+	    $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl > $(FAULT_DIR)/flip_macro.log 2>&1; \
+	    test $$? -eq 1 && grep 'FAIL orientation: u_history.u_ch1_bank2.u_macro is R0' $(FAULT_DIR)/flip_macro.log
+	@echo "check-floorplan-fault: both faults were caught"

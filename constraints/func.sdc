@@ -44,6 +44,10 @@ set_output_delay {*}$outside -max 20.0 [get_ports m_axis_*]
 set_output_delay {*}$outside -min 0.0 [get_ports m_axis_*]
 
 # SCAN, WEST
-# The chain ends follow the last flop of each chain in functional mode, where nothing outside samples them.
-# They are timed in shift mode.
-set_false_path -to [get_ports scan_out*]
+# Nothing drives or samples the scan ports in functional mode. They take the converter budget of the west edge,
+# so that the chain ends stay timed instead of unconstrained.
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 5.6 [get_ports scan_in*]
+set_input_delay {*}$outside -min 1.0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 5.6 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

@@ -10,10 +10,19 @@ proc read_views {} {
     foreach file $::env(ADDITIONAL_LEFS) {
         read_lef $file
     }
+
+    # Probe cells carry shapes on every layer, and the low-power cells need supplies that the block lacks.
+    set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
 }
 
 proc read_constraints {} {
+    sta::redirect_string_begin
     read_sdc $::env(SDC_FILE)
+    set messages [sta::redirect_string_end]
+    puts $messages
+    if {[regexp {WARNING|ERROR} $messages]} {
+        error "$::env(SDC_FILE) names what the design lacks"
+    }
 
     # The flow leaves the scan enable free, so that the shift paths between scan flops get hold repair too.
     unset_case_analysis [get_ports scan_en]
@@ -34,6 +43,18 @@ proc read_stage {name} {
 }
 
 proc write_stage {name} {
+    global_connect
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend open [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "[llength $open] supply pins are unconnected, [lrange $open 0 4]"
+    }
     write_db $::env(BUILD_DIR)/$name.odb
 }
 

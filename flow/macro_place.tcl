@@ -90,6 +90,27 @@ dict for {key inst} $macros {
         [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 
+# LEGALITY
+# A macro outside the core, off the manufacturing grid or on another macro stops the flow here.
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set boxes {}
+dict for {key inst} $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "[$inst getName] leaves the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        error "[$inst getName] is off the manufacturing grid"
+    }
+    foreach other $boxes {
+        lassign $other name x1 y1 x2 y2
+        if {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
+            error "[$inst getName] overlaps $name"
+        }
+    }
+    lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 # CHANNEL BLOCKAGES
 # Soft blockages keep the placer's logic out of the channels between columns, whose mouths otherwise overflow in
 # global routing. Repair buffers may still go there.

@@ -2,13 +2,6 @@ source $::env(FLOW_DIR)/common.tcl
 read_stage 2_4_taps
 
 # SUPPLIES
-add_global_connection -net VDD -pin_pattern {^VPWR$} -power
-add_global_connection -net VDD -pin_pattern {^VPB$}
-add_global_connection -net VDD -pin_pattern {^vccd1$}
-add_global_connection -net VSS -pin_pattern {^VGND$} -ground
-add_global_connection -net VSS -pin_pattern {^VNB$}
-add_global_connection -net VSS -pin_pattern {^vssd1$}
-global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
