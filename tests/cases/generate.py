@@ -362,9 +362,13 @@ def wake():
 
     # clamp in every cycle after a core reset, at delay 1500
     recipe.reset_core(780, 800)
-    recipe.configure([(CTRL, 0x3), (DELAY, 1500), (LINE_LENGTH, 128), (MEASURE, measure(16, 0))], 805)
+    recipe.configure([(CTRL, 0x3), (DELAY, 1500), (LINE_LENGTH, 128)], 805)
     recipe.sustained_edges(830, 1500)
-    recipe.trigger(850)
+
+    # the first k-sample finds a single word of history, so every tap reads 0
+    taken = recipe.trigger(850)
+    recipe.set_valid(800, taken, 0)
+    recipe.set_valid(taken + 1, taken + 3, 0)
     recipe.read(1000, CLAMP_COUNT)
     recipe.read(1008, CLAMP_COUNT)
     recipe.read_all(1560)
