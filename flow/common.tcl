@@ -10,12 +10,12 @@ proc read_views {} {
     foreach file $::env(ADDITIONAL_LEFS) {
         read_lef $file
     }
-
-    # Probe cells carry shapes on every layer, and the low-power cells need supplies that the block lacks.
-    set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
 }
 
 proc read_constraints {} {
+    # Probe cells carry shapes on every layer, and the low-power cells need supplies that the block lacks.
+    set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
+
     sta::redirect_string_begin
     read_sdc $::env(SDC_FILE)
     set messages [sta::redirect_string_end]

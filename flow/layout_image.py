@@ -13,6 +13,8 @@ lefdef.read_lef_with_def = False
 options.lefdef_config = lefdef
 
 view = lay.LayoutView()
+view.set_config("text-visible", "false")
+view.set_config("background-color", "#ffffff")
 view.load_layout(def_file, options, True)
 view.load_layer_props(lyp)
 view.max_hier()
