@@ -30,7 +30,7 @@ COMMON_INPUTS = $(FLOW_DIR)/common.tcl $(SDC_FILE) $(PROJECT_DIR)/constraints/co
                 $(VIEWS_DIR)/$(SRAM_MASTER).lef $(VIEWS_DIR)/$(SRAM_MASTER)_slow.lib $(VIEWS_DIR)/$(SRAM_MASTER)_fast.lib
 COMMON_VARIABLES = CORNERS SLOW_LIB_FILES FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 
-.PHONY: all views synth floorplan global-place place check-floorplan check-floorplan-fault early clean-flow
+.PHONY: all views synth floorplan global-place place check-floorplan check-floorplan-fault report image clean-flow
 all: place
 
 # VIEWS
@@ -43,7 +43,7 @@ ORFS_WORK = $(BUILD_DIR)/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 synth: views
 	@$(STAGE) synth $(BUILD_DIR)/1_synth.v "ABC_AREA ADDER_MAP_FILE SYNTH_ARGS ABC_CLOCK_PERIOD_IN_PS" \
-	    $(VERILOG_FILES) $(VIEWS_DIR)/$(SRAM_MASTER).lib $(PROJECT_DIR)/Makefile -- \
+	    $(VERILOG_FILES) $(wildcard $(PROJECT_DIR)/rtl/*.vh) $(VIEWS_DIR)/$(SRAM_MASTER).lib $(FLOW_DIR)/synth.sh -- \
 	    $(FLOW_DIR)/synth.sh $(ORFS_WORK) $(BUILD_DIR)/1_synth.v
 
 # FLOORPLAN
@@ -70,7 +70,7 @@ global-place: floorplan
 	    $(OPENROAD) $(FLOW_DIR)/scan_stitch.tcl
 
 place: global-place
-	@$(STAGE) 3_3_resize $(BUILD_DIR)/3_3_resize.odb "$(COMMON_VARIABLES)" \
+	@$(STAGE) 3_3_resize $(BUILD_DIR)/3_3_resize.odb "$(COMMON_VARIABLES) SRAM_MASTER MACRO_HALO" \
 	    $(COMMON_INPUTS) $(BUILD_DIR)/3_2_scan.odb $(FLOW_DIR)/resize.tcl -- $(OPENROAD) $(FLOW_DIR)/resize.tcl
 	@$(STAGE) 3_4_place $(BUILD_DIR)/3_4_place.odb "$(COMMON_VARIABLES) SETUP_SLACK_MARGIN" \
 	    $(COMMON_INPUTS) $(BUILD_DIR)/3_3_resize.odb $(FLOW_DIR)/repair_timing.tcl -- \
@@ -99,3 +99,17 @@ check-floorplan-fault:
 	    $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl > $(FAULT_DIR)/flip_macro.log 2>&1; \
 	    test $$? -eq 1 && grep 'FAIL orientation: u_history.u_ch1_bank2.u_macro is R0' $(FAULT_DIR)/flip_macro.log
 	@echo "check-floorplan-fault: both faults were caught"
+
+# REPORTS
+REPORT_STAGE ?= 3_4_place
+report:
+	REPORT_STAGE=$(REPORT_STAGE) $(OPENROAD) $(FLOW_DIR)/report_place.tcl > $(BUILD_DIR)/logs/report_$(REPORT_STAGE).log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/logs/report_$(REPORT_STAGE).log; exit 1; }
+	cat $(BUILD_DIR)/reports/$(REPORT_STAGE)_slack.txt
+	grep -A12 'Final congestion report' $(BUILD_DIR)/logs/report_$(REPORT_STAGE).log
+
+image:
+	echo 'read_db $(BUILD_DIR)/$(REPORT_STAGE).odb; write_def $(BUILD_DIR)/$(REPORT_STAGE).def' > $(BUILD_DIR)/write_def.tcl
+	$(OPENROAD) $(BUILD_DIR)/write_def.tcl > $(BUILD_DIR)/logs/write_def.log 2>&1
+	$(PYTHON_EXE) $(FLOW_DIR)/layout_image.py $(BUILD_DIR)/$(REPORT_STAGE).def $(BUILD_DIR)/reports/$(REPORT_STAGE).png \
+	    $(PLATFORM_DIR)/sky130hd.lyp $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)

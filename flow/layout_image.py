@@ -10,6 +10,7 @@ lefdef = options.lefdef_config
 lefdef.macro_resolution_mode = 1
 lefdef.lef_files = lefs
 lefdef.read_lef_with_def = False
+lefdef.produce_special_routing = False
 options.lefdef_config = lefdef
 
 view = lay.LayoutView()

@@ -22,13 +22,12 @@ sta::redirect_file_end
 set summary [open $reports/$::env(REPORT_STAGE)_slack.txt w]
 foreach group {clk_core clk_half clk_qtr} {
     foreach {side corner} {max slow min fast} {
-        set worst 0.0
+        set worst [get_property [lindex [find_timing_paths -path_delay $side -path_group $group -corner $corner] 0] slack]
         set total 0.0
         set count 0
         foreach path [find_timing_paths -path_delay $side -path_group $group -group_path_count 100000 \
                           -endpoint_path_count 1 -slack_max 0 -corner $corner] {
             set slack [get_property $path slack]
-            set worst [expr {min($worst, $slack)}]
             set total [expr {$total + $slack}]
             incr count
         }
