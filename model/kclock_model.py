@@ -302,11 +302,10 @@ class Model:
         self.config_writes = []
         self.axi_resets = self._axi_reset_windows()
         self.triggers = []
-        self.divider_pulses = []
         self._schedule_axi()
 
         self._reset_core()
-        self.in_reset_since = 0
+        in_reset = True
         last_sync = None
         captured = None
         for e in range(cycles):
@@ -315,19 +314,18 @@ class Model:
             # divider restart, never reset
             if row.div_sync:
                 aligned = last_sync is not None and (e - last_sync) >= 4 and (e - last_sync) % 4 == 0
-                self.divider_pulses.append(e)
                 if not aligned:
                     self.registers["divider_restart"].event(e + 1)
                 last_sync = e
 
             if not self.running_edges[e]:
-                if self.in_reset_since is None:
+                if not in_reset:
                     self._interrupt(e)
                 self._reset_core()
-                self.in_reset_since = e
+                in_reset = True
                 captured = None
                 continue
-            self.in_reset_since = None
+            in_reset = False
 
             self._finish_reads(e)
             if captured is not None and captured.valid:
