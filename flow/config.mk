@@ -23,21 +23,24 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 12500
 
 # FLOORPLAN
-# Utilization counts standard cells, taps and macros over the core. The eight macros take
-# 8 x 479.78 x 397.5 = 1,525,700 um2, and about 500,000 um2 of cells after scan, tree and repair gives
-# 2,025,700 / 0.45 = 4.50 mm2, which at 1.5:1 is 2,600 by 1,730 um.
-export CORE_WIDTH = 2600
-export CORE_HEIGHT = 1730
+# Utilization counts standard cells, taps and macros over the core. Synthesis gives 251,500 um2 of cells and the
+# eight macros 1,525,700 um2. Scan flops add about 24,000 um2, taps 45,000 and the tree and repair about 15% of
+# the logic, 42,000, so (1,525,700 + 362,500) / 0.45 = 4.20 mm2, or 2,509.8 by 1,673.2 um at 1.5:1.
+# Rows and the macros' 6.9 um top-edge grid meet only every 938.4 um, at y = 231.2 + 938.4 k, so the core starts
+# 168.64 um (62 rows) below the south row and the die margin is 62.56 um in y.
+export CORE_WIDTH = 2509.8
+export CORE_HEIGHT = 1673.2
+export DIE_MARGIN_X = 20.24
+export DIE_MARGIN_Y = 62.56
 export CORE_UTILIZATION_TARGET = 45
 export CORE_UTILIZATION_TOLERANCE = 3
 export CORE_ASPECT_RATIO = 1.5
-export DIE_MARGIN = 20
 
 # MACROS
 export MACRO_HALO = 10
 export MACRO_COLUMN_GAP = 60
-export MACRO_WEST_STRIP = 260
-export MACRO_OUTER_BAND = 230
+export MACRO_WEST_STRIP = 230
+export MACRO_OUTER_BAND = 168.64
 export MACRO_TOP_EDGE_GRID = 6.9
 export MACRO_TOP_EDGE_OFFSET = 0.8
 

@@ -9,8 +9,8 @@ set site_width 0.46
 set row_height 2.72
 set core_width [expr {round($::env(CORE_WIDTH) / $site_width) * $site_width}]
 set core_height [expr {round($::env(CORE_HEIGHT) / $row_height) * $row_height}]
-set margin_x [expr {ceil($::env(DIE_MARGIN) / $site_width) * $site_width}]
-set margin_y [expr {ceil($::env(DIE_MARGIN) / $row_height) * $row_height}]
+set margin_x [expr {round($::env(DIE_MARGIN_X) / $site_width) * $site_width}]
+set margin_y [expr {round($::env(DIE_MARGIN_Y) / $row_height) * $row_height}]
 initialize_floorplan -site $::env(PLACE_SITE) \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
     -core_area [list $margin_x $margin_y [expr {$core_width + $margin_x}] [expr {$core_height + $margin_y}]]
