@@ -123,6 +123,7 @@ Stream output
 
 The stream has no ``tready``: the FFT line processor must take every beat. A beat is valid for exactly one clk_qtr
 cycle. ``tdata`` holds its last value while ``tvalid`` is low (0 after the core reset), and ``tlast`` is low then. The
+stream ports change only at clk_qtr edges, in the core reset too. The
 latency from a fringe edge to its beat is not specified. Beats leave in the order of their k-samples, and the last
 beat of every line carries ``tlast``.
 

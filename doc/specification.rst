@@ -237,7 +237,9 @@ beat with zero lanes, or adds a beat of zeros when its length is a multiple of f
 
 At every clk_qtr edge the packer presents the next complete beat, if there is one, for exactly one clk_qtr cycle.
 ``tdata`` keeps its value while ``tvalid`` is low, and ``tlast`` is low then. The queue holds 11 k-samples per
-channel: two beats plus the three extra k-samples that a clk_qtr period lengthened by a divider restart can bring. A
+channel: two beats plus the three extra k-samples that a clk_qtr period lengthened by a divider restart can bring.
+At one edge per cycle those extra k-samples stay queued until the line ends, so one restart out of phase per line is
+absorbed at full rate, and a second one in the same line overflows the queue. A
 k-sample that finds the queue full is dropped and sets ``STATUS.PACKER_OVERFLOW``.
 
 Clocks
@@ -291,9 +293,11 @@ Resets and modes
 
 ``core_rst_n`` resets the clk_core and clk_qtr logic, and ``axi_aresetn`` the AXI slave and the register file. Each
 passes a ``reset_sync`` of two flip-flops in its own domain, which makes both its assertion and its release
-synchronous. Every register change that a reset causes therefore follows a clock edge and is timed with the rest of
-the synchronous group, including registers read by the other reset domain and registers that drive ports. The
-Interface specification states what each reset alone does.
+synchronous. Every register change that a reset causes therefore follows a clock edge of that domain, and recovery and
+removal are timed at every register. Registers read by the other reset domain change 12.5 ns or more before they are
+sampled there. The stream registers, which drive ports on clk_qtr, take the core reset synchronously at clk_qtr
+edges, and the clk_qtr gate stays open during the core reset for that reason. The Interface specification states what
+each reset alone does.
 
 The modes are ``func`` and ``shift``. In shift, ``scan_mode`` selects scan_clk at the root mux, ``scan_en`` opens every
 clock gate through its test enable, so all trees carry scan_clk and the dividers are bypassed, and ``scan_mode`` holds

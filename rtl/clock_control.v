@@ -65,7 +65,8 @@ always @(posedge clk_free or negedge rst_n)
         interp_slots <= interp_slots - 6'd1;
 
 assign active = sweep_active | trigger_taken | pipeline_busy | (interp_slots != 6'd0);
-assign qtr_edge = qtr_phase & active;
+// The clk_qtr gate stays open in the core reset, so the stream registers clear at a clk_qtr edge
+assign qtr_edge = qtr_phase & (active | ~rst_n);
 
 // GATES
 clock_gate u_gate_core (

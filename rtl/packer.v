@@ -136,7 +136,8 @@ generate
 endgenerate
 
 // STREAM REGISTERS
-always @(posedge clk_qtr or negedge rst_n)
+// The reset is synchronous here, so the ports only change at clk_qtr edges, where the FFT block's budget counts from
+always @(posedge clk_qtr)
     if (!rst_n) begin
         m_axis_tvalid <= 1'b0;
         m_axis_tlast <= 1'b0;
