@@ -3,7 +3,6 @@ export DESIGN_NAME = kclock_resampler
 export DESIGN_NICKNAME = kclock_resampler
 export PLATFORM = sky130hd
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
-export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/shift.sdc
 
 # VIEWS
 export SRAM_MASTER = sky130_sram_1kbyte_1rw1r_32x256_8
@@ -54,7 +53,6 @@ export SCAN_CHAINS = 8
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export SETUP_SLACK_MARGIN = 0.0
-export HOLD_SLACK_MARGIN = 0.05
 
 # ROUTING
 export MIN_ROUTING_LAYER = met1
