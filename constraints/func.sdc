@@ -44,10 +44,11 @@ set_output_delay {*}$outside -max 20.0 [get_ports m_axis_*]
 set_output_delay {*}$outside -min 0.0 [get_ports m_axis_*]
 
 # SCAN, WEST
-# Nothing drives or samples the scan ports in functional mode. They take the converter budget of the west edge,
-# so that the chain ends stay timed instead of unconstrained.
+# The scan inputs reach only scan data pins, which functional mode does not select, so they are held low here.
+set_case_analysis 0 [get_ports scan_in*]
+
+# The chain ends follow the last flop of each chain. Nothing samples them in functional mode, but they are given
+# the west edge's converter budget so that they stay timed.
 set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -max 5.6 [get_ports scan_in*]
-set_input_delay {*}$outside -min 1.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 5.6 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

@@ -7,8 +7,8 @@ estimate_parasitics -placement
 # TIMING BY CLOCK
 sta::redirect_file_begin $reports/$::env(REPORT_STAGE)_timing.txt
 report_clock_properties
-foreach group {clk_core clk_half clk_qtr {path delay}} {
-    report_checks -path_delay max -path_group $group -group_path_count 10 -endpoint_path_count 1 -format end \
+foreach group {clk_core clk_half clk_qtr asynchronous {path delay}} {
+    report_checks -path_delay max -path_group [list $group] -group_path_count 10 -endpoint_path_count 1 -format end \
         -corner slow
 }
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout input_pins} -digits 3 -corner slow
