@@ -1,3 +1,4 @@
+import bisect
 import itertools
 import os
 import sys
@@ -10,6 +11,18 @@ import coefficients  # noqa: E402
 SYNC_STAGES = 2
 DELAY_LIMIT = 1500
 GAP_WORDS = 256
+QUEUE_CAPACITY = 11
+
+# The edge at which a k-sample reaches the packer queue is not specified beyond n + 6. The queue is
+# followed for every latency in this range, with the beat presented at the same clk_qtr edge taken
+# out before or after the arriving k-sample, and only what all of them agree on is checked.
+QUEUE_LATENCIES = range(6, 41)
+
+# Beat entries for the bench: a checked beat, any beats up to a tlast, any beats up to a core reset
+BEAT_CHECKED = 0
+BEAT_OPEN_TO_LAST = 1
+BEAT_OPEN_TO_RESET = 2
+GROUP_NONE = 127
 
 MASK23 = (1 << 23) - 1
 MASK20 = (1 << 20) - 1
@@ -247,9 +260,10 @@ class Row:
 
 
 class AxiOp:
-    def __init__(self, cycle, kind, address, data=0, strobe=0xF, exact=True, check=True, note=""):
+    def __init__(self, cycle, kind, address, data=0, strobe=0xF, exact=True, check=True, note="", hold=0):
         self.cycle = cycle
         self.kind = kind
+        self.hold = hold                     # clk_half edges with bready or rready low after the handshake
         self.bus_address = address
         self.address = address & 0xFC
         self.data = data
@@ -272,6 +286,7 @@ class Line:
         self.number = number
         self.length = length
         self.ksamples = []
+        self.words = []
         self.issued = 0
         self.end = None
         self.last_word = None
@@ -294,6 +309,8 @@ class Model:
         self.registers = {name: EventRegister(name, False) for name in COUNTERS.values()}
         for name in STATUS_BITS.values():
             self.registers[name] = EventRegister(name, True)
+        self.overflow_variants = []
+        self.pulses = [e for e, row in enumerate(rows) if row.div_sync]
         self.timelines = {name: Timeline(name) for name in
                           ("sweep_active", "active_delay", "measured_delay", "measured_valid")}
 
@@ -335,6 +352,7 @@ class Model:
             self.valid_count_at[e] = self.valid_count + (1 if row.valid else 0)
             captured = row
 
+        self._follow_queue()
         self._finish_lines()
         self._resolve_reads(cycles)
         return self
@@ -422,6 +440,7 @@ class Model:
         return new & CONFIG_MASK[op.address]
 
     def _schedule_axi(self):
+        self.status_clears = {}
         for op in self.ops:
             if op.kind != "w":
                 continue
@@ -438,6 +457,7 @@ class Model:
                 for bit, name in STATUS_BITS.items():
                     if (op.data >> bit) & 1:
                         self.registers[name].clear(hand + 1)
+                        self.status_clears.setdefault(name, []).append(hand + 1)
 
     # word processing at edge e for the word captured at edge e - 1
     def _process_word(self, e, word):
@@ -502,6 +522,7 @@ class Model:
         line = self.line
         index = line.issued
         line.issued += 1
+        line.words.append(n)
         self.pending_reads.append((n, position, line, index))
         line.last_word = n
         if index + 1 == 4 * line.length:
@@ -609,6 +630,108 @@ class Model:
             line.ksamples.append((index, outputs[0] & 0xFFFF, outputs[1] & 0xFFFF))
         self.pending_reads = keep
 
+    # packer queue
+    @staticmethod
+    def _end_kind(line):
+        end = line.end
+        if end is None or end[0] == "interrupted":
+            return None
+        if end[0] == "interrupted-after":
+            return end[2][0]
+        return end[0]
+
+    def _qtr_edge(self, e):
+        at = bisect.bisect_left(self.pulses, e)
+        return at > 0 and (e - self.pulses[at - 1]) % 4 == 0
+
+    def _queue_items(self, latency):
+        items = {}
+        for line in self.lines:
+            for index, n in enumerate(line.words):
+                items.setdefault(n + latency, []).append(("sample", line.number, index, n))
+            if self._end_kind(line) is not None:
+                items.setdefault(line.last_word + latency, []).append(("end", line.number, None, line.last_word))
+        for r in self.reset_starts:
+            items.setdefault(r, []).insert(0, ("reset", None, None, r))
+        return items
+
+    def _queue_variant(self, latency, pop_first):
+        """Drops at one latency as (edge, line, index), index None for a line end that may be lost."""
+        items = self._queue_items(latency)
+        edges = sorted(items)
+        drops = []
+        complete = 0
+        lanes = 0
+        at = 0
+        e = edges[0] if edges else 0
+        while at < len(edges):
+            if complete == 0 and lanes == 0:
+                e = max(e, edges[at])
+            pop = complete > 0 and self._qtr_edge(e)
+            held = complete - (1 if pop and pop_first else 0)
+            for kind, number, index, n in items.get(e, ()):
+                if kind == "reset":
+                    complete = lanes = held = 0
+                    pop = False
+                elif any(n < r <= e for r in self.reset_starts):
+                    continue
+                elif kind == "sample":
+                    if 4 * held + lanes < QUEUE_CAPACITY:
+                        lanes += 1
+                        if lanes == 4:
+                            complete += 1
+                            held += 1
+                            lanes = 0
+                    else:
+                        drops.append((e, number, index))
+                elif lanes:
+                    complete += 1
+                    held += 1
+                    lanes = 0
+                elif self._end_kind(self.lines[number]) == "short" or self._dropped_last(drops, number):
+                    # A beat of zeros takes a slot of its own. The 11 k-samples fill three beat slots, so
+                    # it is taken as possibly lost only when three beats are complete.
+                    if held <= 2:
+                        complete += 1
+                        held += 1
+                    else:
+                        drops.append((e, number, None))
+            if pop:
+                complete -= 1
+            while at < len(edges) and edges[at] <= e:
+                at += 1
+            e += 1
+        return drops
+
+    def _dropped_last(self, drops, number):
+        line = self.lines[number]
+        return any(d[1] == number and d[2] == len(line.words) - 1 for d in drops)
+
+    def _follow_queue(self):
+        self.first_drop = {}
+        self.end_unsure = set()
+        variants = {}
+        for latency in QUEUE_LATENCIES:
+            for pop_first in (False, True):
+                drops = self._queue_variant(latency, pop_first)
+                for e, number, index in drops:
+                    if index is None:
+                        self.end_unsure.add(number)
+                    elif index < self.first_drop.get(number, index + 1):
+                        self.first_drop[number] = index
+                sample_edges = tuple(e for e, _, index in drops if index is not None)
+                all_edges = tuple(e for e, _, _ in drops)
+                variants[sample_edges] = True
+                variants[all_edges] = True
+        self.overflow_variants = []
+        for edges in variants:
+            register = EventRegister("packer_overflow", True)
+            for e in edges:
+                register.event(e)
+            for e in self.status_clears.get("packer_overflow", []):
+                register.clear(e)
+            self.overflow_variants.append(register)
+
     # packer
     def _finish_lines(self):
         self.beats = []
@@ -616,18 +739,17 @@ class Model:
         for group, (_, members) in enumerate(self.groups, start=1):
             for line in members:
                 group_of[line.number] = group
+        skip_until = None
         for line in self.lines:
+            start = line.words[0] if line.words else line.last_word
+            if skip_until is not None and start is not None and start < skip_until:
+                continue
+            skip_until = None
             samples = sorted(line.ksamples)
             for position, (index, _, _) in enumerate(samples):
                 assert index == position, "k-sample order broken in line %d" % line.number
-            end = line.end
+            kind = self._end_kind(line)
             group = group_of.get(line.number, 0)
-            if end is None:
-                kind = "open"
-            elif end[0] == "interrupted-after":
-                kind = end[2][0]
-            else:
-                kind = end[0]
             lanes = [(s[1], s[2]) for s in samples]
             if kind == "short":
                 while len(lanes) % 4:
@@ -635,14 +757,35 @@ class Model:
                 if len(lanes) == len(samples):
                     lanes += [(0, 0)] * 4
             beats = len(lanes) // 4
+            first = self.first_drop.get(line.number)
+            unsure = first is not None or line.number in self.end_unsure
+            if unsure:
+                beats = (first if first is not None else len(samples)) // 4
             for b in range(beats):
                 data = 0
                 for k in range(4):
                     ch0, ch1 = lanes[4 * b + k]
                     data |= ch0 << (16 * k)
                     data |= ch1 << (64 + 16 * k)
-                last = 1 if (kind in ("short", "full") and b == beats - 1) else 0
-                self.beats.append((data, last, group))
+                last = 1 if (kind in ("short", "full") and b == len(lanes) // 4 - 1) else 0
+                self.beats.append((data, last, group, BEAT_CHECKED))
+            if not unsure:
+                continue
+
+            # the rest of the line is open: up to its tlast if every latency gives one, else up to a core reset
+            if kind is not None and line.number not in self.end_unsure:
+                self.beats.append((0, 1, group, BEAT_OPEN_TO_LAST))
+                continue
+            end = line.last_word
+            later = [r for r in self.reset_starts if r > end]
+            if group:
+                self.beats.append((0, 0, group, BEAT_OPEN_TO_RESET))
+            elif later:
+                self.beats.append((0, 0, self.reset_starts.index(later[0]), BEAT_OPEN_TO_RESET))
+                skip_until = later[0]
+            else:
+                self.beats.append((0, 0, GROUP_NONE, BEAT_OPEN_TO_RESET))
+                skip_until = len(self.rows) + 1
 
     # reads of the register file
     def _resolve_reads(self, cycles):
@@ -677,8 +820,9 @@ class Model:
         if address == REG_STATUS:
             options = [self._timeline_values("sweep_active", edge)]
             for bit, name in STATUS_BITS.items():
-                register = self.registers[name]
-                bits = {register.value(edge, d, self.running, self.reset_starts) << bit for d in range(SLACK[name] + 1)}
+                registers = self.overflow_variants if name == "packer_overflow" else [self.registers[name]]
+                bits = {register.value(edge, d, self.running, self.reset_starts) << bit
+                        for register in registers for d in range(SLACK[name] + 1)}
                 options.append(bits)
             return {sum(combo) for combo in itertools.product(*options)}
         if address == REG_DELAY_STATUS:

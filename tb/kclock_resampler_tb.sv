@@ -2,7 +2,8 @@
 
 module kclock_resampler_tb;
 
-    localparam int MAX_CYCLES = 8192;
+    localparam int MAX_CYCLES = 1000000;
+    localparam int MAX_ROWS = 8192;
     localparam int MAX_BEATS = 4096;
     localparam int MAX_REQUESTS = 512;
     localparam int MAX_REPORTS = 40;
@@ -81,8 +82,8 @@ module kclock_resampler_tb;
     );
 
     // VECTORS
-    logic [159:0] stimulus [MAX_CYCLES];
-    logic [135:0] beats [MAX_BEATS];
+    logic [191:0] stimulus [MAX_ROWS];       // repeat count, then the row
+    logic [137:0] beats [MAX_BEATS];         // kind, reset group, tlast, tdata
     logic [191:0] requests [MAX_REQUESTS];
     logic [31:0]  meta [8];
 
@@ -91,6 +92,9 @@ module kclock_resampler_tb;
     int     cycles;
     int     beat_count;
     int     request_count;
+    int     row_count;
+    int     row_index;
+    int     row_left;
     int     check_start;
     bit     figure;
     int     cycle;
@@ -112,6 +116,11 @@ module kclock_resampler_tb;
     endfunction
 
     // STREAM CHECK
+    // Beats after a possible queue overflow are open: any beats up to a tlast, or up to a core reset
+    localparam logic [1:0] BEAT_CHECKED = 2'd0;
+    localparam logic [1:0] BEAT_OPEN_TO_LAST = 2'd1;
+    localparam logic [1:0] BEAT_OPEN_TO_RESET = 2'd2;
+
     int           beat_index;
     logic [127:0] held_data;
     logic [129:0] stream_before;
@@ -132,8 +141,7 @@ module kclock_resampler_tb;
         if (cycle <= check_start)
             return;
 
-        // the synchronized core reset may clear the stream registers between clk_qtr edges
-        if (!qtr_before && stream_now !== stream_before && !(reset_window && stream_now === '0))
+        if (!qtr_before && stream_now !== stream_before)
             report($sformatf("stream outputs changed at clk_core edge %0d, which is no clk_qtr edge", cycle - 1));
 
         // core reset reaches the stream registers at the first clk_qtr edge it is active at
@@ -153,7 +161,7 @@ module kclock_resampler_tb;
                 report("m_axis_tvalid unknown");
             if (m_axis_tlast !== 1'b0)
                 report("m_axis_tlast high while m_axis_tvalid is low");
-            if (!reset_window && m_axis_tdata !== held_data)
+            if (m_axis_tdata !== held_data)
                 report($sformatf("m_axis_tdata %h changed to %h while m_axis_tvalid is low", held_data, m_axis_tdata));
         end else begin
             held_data = m_axis_tdata;
@@ -164,10 +172,18 @@ module kclock_resampler_tb;
                 report($sformatf("extra beat %h last %b", m_axis_tdata, m_axis_tlast));
             end else begin
                 expected = beats[beat_index];
-                if (m_axis_tdata !== expected[127:0] || m_axis_tlast !== expected[128])
-                    report($sformatf("beat %0d is %h last %b, expected %h last %b", beat_index,
-                                     m_axis_tdata, m_axis_tlast, expected[127:0], expected[128]));
-                beat_index++;
+                case (expected[137:136])
+                    BEAT_CHECKED: begin
+                        if (m_axis_tdata !== expected[127:0] || m_axis_tlast !== expected[128])
+                            report($sformatf("beat %0d is %h last %b, expected %h last %b", beat_index,
+                                             m_axis_tdata, m_axis_tlast, expected[127:0], expected[128]));
+                        beat_index++;
+                    end
+                    BEAT_OPEN_TO_LAST:
+                        if (m_axis_tlast === 1'b1)
+                            beat_index++;
+                    default: ;
+                endcase
             end
             if (line_first < 0)
                 line_first = cycle;
@@ -185,10 +201,15 @@ module kclock_resampler_tb;
     int write_request;
     int write_state;
     int write_handshake;
+    int write_hold;
     int read_request;
     int read_state;
     int read_handshake;
+    int read_hold;
     int next_request;
+    bit bready_at_edge;
+    bit rready_at_edge;
+    logic [31:0] read_data_held;
 
     function automatic int request_cycle(input int index);
         return int'(requests[index][191:160]);
@@ -207,6 +228,8 @@ module kclock_resampler_tb;
             s_axi_awaddr = request[159:152];
             s_axi_wdata = request[127:96];
             s_axi_wstrb = request[151:148];
+            write_hold = int'(request[143:136]);
+            s_axi_bready = write_hold == 0;
         end else begin
             if (read_state != 0)
                 report($sformatf("read request %0d while another is in flight", index));
@@ -214,6 +237,8 @@ module kclock_resampler_tb;
             read_state = 1;
             s_axi_arvalid = 1'b1;
             s_axi_araddr = request[159:152];
+            read_hold = int'(request[143:136]);
+            s_axi_rready = read_hold == 0;
         end
     endtask
 
@@ -244,7 +269,7 @@ module kclock_resampler_tb;
                 end
             end
             2: begin
-                if (cycle - 1 > write_handshake && half_before) begin
+                if (cycle - 1 > write_handshake && half_before && bready_at_edge) begin
                     if (s_axi_bvalid !== 1'b0)
                         report("bvalid still high after bready");
                     write_state = 0;
@@ -252,6 +277,12 @@ module kclock_resampler_tb;
                     if (s_axi_bvalid !== 1'b1 || s_axi_bresp !== 2'b00)
                         report($sformatf("write response %b %b, expected OKAY", s_axi_bvalid, s_axi_bresp));
                 end
+
+                // bready low for the held clk_half edges after the handshake
+                if (cycle - 1 > write_handshake && half_before && !bready_at_edge)
+                    write_hold--;
+                if (write_hold <= 0)
+                    s_axi_bready = 1'b1;
             end
             default: ;
         endcase
@@ -292,7 +323,7 @@ module kclock_resampler_tb;
                 end
             end
             2: begin
-                if (cycle - 1 > read_handshake && half_before) begin
+                if (cycle - 1 > read_handshake && half_before && rready_at_edge) begin
                     if (s_axi_rvalid !== 1'b0)
                         report("rvalid still high after rready");
                     read_state = 0;
@@ -305,7 +336,18 @@ module kclock_resampler_tb;
                         report($sformatf("read of 0x%02h (handshake %0d) gave %h, expected %h to %h under mask %h",
                                          request[159:152], read_handshake, s_axi_rdata, request[63:32],
                                          request[31:0], request[95:64]));
+                    if (cycle - 1 == read_handshake)
+                        read_data_held = s_axi_rdata;
+                    else if (s_axi_rdata !== read_data_held)
+                        report($sformatf("rdata changed from %h to %h while rready is low", read_data_held,
+                                         s_axi_rdata));
                 end
+
+                // rready low for the held clk_half edges after the handshake
+                if (cycle - 1 > read_handshake && half_before && !rready_at_edge)
+                    read_hold--;
+                if (read_hold <= 0)
+                    s_axi_rready = 1'b1;
             end
             default: ;
         endcase
@@ -326,14 +368,21 @@ module kclock_resampler_tb;
             return;
         if (!half_before && (write_outputs !== write_outputs_before || read_outputs !== read_outputs_before))
             report($sformatf("AXI outputs changed at clk_core edge %0d, which is no clk_half edge", cycle - 1));
+        bready_at_edge = s_axi_bready;
+        rready_at_edge = s_axi_rready;
         check_write_channel();
         check_read_channel();
     endtask
 
     // STIMULUS
     task automatic drive_row();
-        logic [159:0] row;
-        row = stimulus[cycle];
+        logic [191:0] row;
+        row = stimulus[row_index];
+        row_left--;
+        if (row_left <= 0 && row_index + 1 < row_count) begin
+            row_index++;
+            row_left = int'(stimulus[row_index][191:160]);
+        end
         if (row[148] === 1'b0 && core_rst_n === 1'b1) begin
             reset_group++;
             reset_low_cycle = cycle;
@@ -389,10 +438,18 @@ module kclock_resampler_tb;
         write_request = 0;
         write_state = 0;
         write_handshake = 0;
+        write_hold = 0;
         read_request = 0;
         read_state = 0;
         read_handshake = 0;
+        read_hold = 0;
         next_request = 0;
+        bready_at_edge = 1'b1;
+        rready_at_edge = 1'b1;
+        read_data_held = '0;
+        row_count = 0;
+        row_index = 0;
+        row_left = 0;
         for (int i = 0; i < 8; i++)
             meta[i] = '0;
 
@@ -445,7 +502,10 @@ module kclock_resampler_tb;
         request_count = int'(meta[2]);
         check_start = int'(meta[3]);
         figure = meta[4][0];
-        if (cycles <= 0 || cycles > MAX_CYCLES || beat_count > MAX_BEATS || request_count > MAX_REQUESTS) begin
+        row_count = int'(meta[5]);
+        row_left = int'(stimulus[0][191:160]);
+        if (cycles <= 0 || cycles > MAX_CYCLES || row_count <= 0 || row_count > MAX_ROWS || beat_count > MAX_BEATS ||
+            request_count > MAX_REQUESTS) begin
             $display("BENCH FAIL: bad vector header for %s", test);
             $finish;
         end
@@ -489,6 +549,8 @@ module kclock_resampler_tb;
         end
 
         // end of run
+        if (beat_index + 1 == beat_count && beats[beat_index][137:136] == BEAT_OPEN_TO_RESET)
+            beat_index++;
         if (beat_index != beat_count)
             report($sformatf("%0d of %0d beats seen", beat_index, beat_count));
         if (next_request != request_count || write_state != 0 || read_state != 0)
