@@ -114,7 +114,7 @@ def axi_reset():
 
 # AXI
 def axi():
-    recipe = Recipe("axi", 2200, seed=15)
+    recipe = Recipe("axi", 69400, seed=15)
 
     # register map at reset, unmapped offsets and the ignored address bits
     cycle = recipe.read_all(32)
@@ -191,6 +191,33 @@ def axi():
     recipe.read(1930, LINE_COUNT)
     recipe.read(1938, SHORT_LINE_COUNT)
     recipe.read_all(2000)
+
+    # every byte strobe left out once on every configuration register, with bready and rready held low
+    cycle = 2140
+    hold = 0
+    for address, size in ((CTRL, 1), (LOOP_GAIN, 2), (NOMINAL_PERIOD, 3), (DELAY, 2), (DELAY_LIMIT, 4),
+                          (MEASURE, 4), (LINE_LENGTH, 2)):
+        for byte in range(size):
+            cycle = recipe.write(cycle, address, 0xFFFFFFFF).cycle + 8
+            cycle = recipe.write(cycle, address, 0, strobe=0xF ^ (1 << byte), hold=hold).cycle + 8
+            cycle = recipe.read(cycle, address, hold=(hold + 2) % 5).cycle + 8
+            hold = (hold + 1) % 4
+    cycle = recipe.write(cycle, DELAY, 0x00000555, strobe=0x1).cycle + 8
+    cycle = recipe.read(cycle, DELAY, hold=7).cycle + 8
+    assert cycle < 3000, cycle
+
+    # DROP_COUNT saturates at 65535 with a double edge in every word, from a clear on
+    start = 3000
+    recipe.constant_samples(start, recipe.cycles)
+    recipe.phase(start, recipe.cycles, ones(2, 8) | ones(18, 26))
+    clear = recipe.write(start + 20, DROP_COUNT, 0)
+    full = clear.cycle + km.AXI_LATENCY + 65535
+    for offset in (-60, 20, 400):
+        recipe.read(full + offset, DROP_COUNT)
+    clear = recipe.write(full + 500, DROP_COUNT, 0x3)
+    recipe.read(clear.cycle + 40, DROP_COUNT)
+    recipe.read_all(full + 600)
+    assert full + 760 < recipe.cycles
     return recipe
 
 

@@ -98,6 +98,11 @@ class Recipe:
                 row.ch0[j] = int(round(amplitude * math.sin(index * 0.0731) + 1500 * math.sin(index * 0.4113)))
                 row.ch1[j] = int(round(amplitude * math.cos(index * 0.0517) - 1200 * math.sin(index * 0.2871)))
 
+    def constant_samples(self, start, end, value=0):
+        for e in range(start, end):
+            self.rows[e].ch0 = [value] * 4
+            self.rows[e].ch1 = [value] * 4
+
     def full_scale(self, start, end, channels=(0, 1)):
         for e in range(start, end):
             for j in range(4):
