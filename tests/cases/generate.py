@@ -312,7 +312,7 @@ def divider():
 
 # LINE END
 def line_end():
-    recipe = Recipe("line_end", 2700, seed=18)
+    recipe = Recipe("line_end", 3650, seed=18)
     recipe.configure([(NOMINAL_PERIOD, ONE_EDGE_PER_CYCLE), (DELAY, 20), (LINE_LENGTH, 8)])
 
     # full line into idle with edges going on, then a full line into idle without edges
@@ -366,6 +366,19 @@ def line_end():
     recipe.read(2250, DELAY_STATUS)
     recipe.read(2258, STATUS)
     recipe.read_all(2450)
+
+    # quiet runs of 255 valid words keep the line, the third one of 256 ends it
+    recipe.write(2590, LINE_LENGTH, 64)
+    recipe.trigger(2620)
+    recipe.sustained_edges(2620, 2640)
+    recipe.phase(2640, 3420, 0)
+    recipe.phase(2895, 2896, square_word(10))
+    recipe.set_valid(2950, 2960, 0)
+    recipe.phase(3161, 3162, square_word(12))
+    recipe.sustained_edges(3418, 3440, low=6, high=9)
+    recipe.read(3300, STATUS)
+    recipe.read(3450, STATUS)
+    recipe.read_all(3470)
     return recipe
 
 
