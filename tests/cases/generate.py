@@ -55,7 +55,7 @@ def idle():
 
 # CORE RESET
 def core_reset():
-    recipe = Recipe("core_reset", 1950, seed=13)
+    recipe = Recipe("core_reset", 2300, seed=13)
     recipe.configure([(NOMINAL_PERIOD, ONE_EDGE_PER_CYCLE), (DELAY, 100), (LINE_LENGTH, 64)])
     recipe.sustained_edges(40, 1700)
 
@@ -85,6 +85,19 @@ def core_reset():
     recipe.write(1210, CTRL, 0x1)
     recipe.trigger(1250)
     recipe.read_all(1750)
+
+    # reset while the open beat holds two lanes; the next line starts at lane 0
+    recipe.write(1880, DELAY, 20)
+    recipe.trigger(1890)
+    recipe.phase(1700, 1900, 0)
+    recipe.sustained_edges(1900, 1910)
+    recipe.phase(1910, 2000, 0)
+    recipe.read(1950, STATUS)
+    recipe.reset_core(1960, 1990)
+    recipe.sustained_edges(2000, 2100)
+    recipe.trigger(2010)
+    recipe.trigger(2080)
+    recipe.read_all(2130)
     return recipe
 
 
