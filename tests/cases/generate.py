@@ -236,7 +236,7 @@ def axi():
 
 # DELAY
 def delay():
-    recipe = Recipe("delay", 3700, seed=16)
+    recipe = Recipe("delay", 4400, seed=16)
     recipe.configure([(NOMINAL_PERIOD, ONE_EDGE_PER_CYCLE), (CTRL, 0x3), (DELAY, 0), (LINE_LENGTH, 16),
                       (LOOP_GAIN, 0x0502)])
     recipe.sustained_edges(40, 1000)
@@ -285,6 +285,25 @@ def delay():
     recipe.read(3150, DELAY_STATUS)
     recipe.trigger(3180)
     recipe.read_all(3420)
+
+    # configuration written while waiting for the first edge acts only from the next trigger
+    recipe.configure([(DELAY_LIMIT, limits(0, 1500)), (MEASURE, measure(16, 5)), (LINE_LENGTH, 32),
+                      (LOOP_GAIN, 0x0502), (NOMINAL_PERIOD, ONE_EDGE_PER_CYCLE)], 3560)
+    recipe.phase(3300, 3720, 0)
+    recipe.trigger(3640)
+    recipe.write(3660, MEASURE, measure(200, 40), strobe=0x5)
+    recipe.write(3668, LOOP_GAIN, 0x0C06)
+    recipe.write(3676, NOMINAL_PERIOD, 0x6000)
+    recipe.write(3684, LINE_LENGTH, 8)
+    recipe.write(3692, DELAY_LIMIT, limits(300, 1500))
+    recipe.kclock(3720, 4150, 36.0, offset=7.0)
+    recipe.read(3800, DELAY_STATUS)
+
+    # the next sweep takes them, and clamps its measurement to the DELAY_MIN it sampled
+    recipe.trigger(4000)
+    recipe.write(4012, DELAY_LIMIT, limits(100, 1500))
+    recipe.read(4110, DELAY_STATUS)
+    recipe.read_all(4180)
     return recipe
 
 
