@@ -135,7 +135,7 @@ module kclock_resampler_tb;
     longint       figure_span;
 
     task automatic check_stream();
-        logic [135:0] expected;
+        logic [137:0] expected;
         logic [129:0] stream_now;
         stream_now = {m_axis_tvalid, m_axis_tlast, m_axis_tdata};
         if (cycle <= check_start)

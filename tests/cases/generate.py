@@ -309,7 +309,7 @@ def delay():
 
 # DIVIDER
 def divider():
-    recipe = Recipe("divider", 1900, seed=17)
+    recipe = Recipe("divider", 4300, seed=17)
     recipe.configure([(NOMINAL_PERIOD, ONE_EDGE_PER_CYCLE), (DELAY, 60), (LINE_LENGTH, 128)])
     recipe.sustained_edges(40, 720)
     recipe.trigger(200)
@@ -339,7 +339,49 @@ def divider():
         recipe.write(pulse + 2, STATUS, 0x200)
         recipe.read(pulse + 10, STATUS)
     recipe.read_all(1650)
+
+    # one edge per cycle again, LINE_LENGTH 128
+    recipe.configure([(LINE_LENGTH, 128), (NOMINAL_PERIOD, ONE_EDGE_PER_CYCLE)], 1790)
+    recipe.phase(1500, 1840, 0)
+    recipe.sustained_edges(1840, 4000)
+
+    # two restarts that lengthen a clk_qtr period by one cycle each stay in the queue
+    recipe.trigger(1850)
+    for cycle in (1950, 2100):
+        recipe.div_sync(restart_after(recipe, cycle, 1))
+    recipe.read(2420, STATUS)
+    recipe.write(2430, STATUS, 0x200)
+
+    # in each of the four phases of a line start against clk_qtr, one restart lengthening a period by
+    # three cycles is absorbed, and three of them overflow the queue
+    first = 2500
+    recipe.trigger(2480)
+    for phase in range(4):
+        first = restart_after(recipe, first, phase)
+        recipe.phase(first - 20, first, 0)
+        recipe.trigger(first - 12)
+        recipe.div_sync(restart_after(recipe, first + 60, 3))
+        recipe.read(first + 100, STATUS)
+        recipe.div_sync(restart_after(recipe, first + 140, 3))
+        recipe.div_sync(restart_after(recipe, first + 200, 3))
+        recipe.read(first + 290, STATUS)
+        recipe.write(first + 310, STATUS, 0x600)
+        first += 340
+
+    # the next line is whole again
+    recipe.phase(first - 20, first, 0)
+    recipe.trigger(first - 12)
+    recipe.trigger(first + 80)
+    recipe.read_all(first + 120)
+    assert first + 260 < recipe.cycles
     return recipe
+
+
+def restart_after(recipe, cycle, lengthening):
+    """The first cycle from cycle on at which a divider pulse lengthens a clk_qtr period by lengthening."""
+    while (cycle - recipe.sync_pulses[-1]) % 4 != lengthening:
+        cycle += 1
+    return cycle
 
 
 # LINE END
