@@ -655,7 +655,7 @@ class Model:
             items.setdefault(r, []).insert(0, ("reset", None, None, r))
         return items
 
-    def _queue_variant(self, latency, pop_first):
+    def queue_drops(self, latency, pop_first):
         """Drops at one latency as (edge, line, index), index None for a line end that may be lost."""
         items = self._queue_items(latency)
         edges = sorted(items)
@@ -713,7 +713,7 @@ class Model:
         variants = {}
         for latency in QUEUE_LATENCIES:
             for pop_first in (False, True):
-                drops = self._queue_variant(latency, pop_first)
+                drops = self.queue_drops(latency, pop_first)
                 for e, number, index in drops:
                     if index is None:
                         self.end_unsure.add(number)

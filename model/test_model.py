@@ -106,6 +106,32 @@ def check_edge_decoder():
     assert km.decode_word(ones(17, 31), 1) == [17]
 
 
+def check_queue():
+    def line_model(pulses, words=200):
+        model = km.Model()
+        line = km.Line(0, 128)
+        line.words = list(range(100, 100 + words))
+        line.end = ("short",)
+        line.last_word = line.words[-1]
+        model.lines = [line]
+        model.pulses = pulses
+        model.reset_starts = [0]
+        return model
+
+    # one edge per cycle: one restart lengthening a clk_qtr period by 3 cycles fits, three do not
+    for latency in (6, 18, 40):
+        for pop_first in (False, True):
+            assert line_model([3, 202]).queue_drops(latency, pop_first) == []
+            drops = line_model([3, 202, 237, 272]).queue_drops(latency, pop_first)
+            assert drops and all(index is not None for _, _, index in drops), (latency, pop_first)
+
+    # two restarts lengthening it by one cycle each fit as well
+    assert line_model([3, 200, 233]).queue_drops(18, False) == []
+
+    # aligned pulses change nothing
+    assert line_model([3, 199, 203]).queue_drops(18, False) == []
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--wrong-input", action="store_true", help="feed one check a wrong tap to see it fail")
@@ -117,6 +143,7 @@ def main():
     check_loop()
     check_interpolation(wrong=args.wrong_input)
     check_edge_decoder()
+    check_queue()
     print("model checks passed")
 
 
