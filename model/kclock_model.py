@@ -772,7 +772,7 @@ class Model:
             if not unsure:
                 continue
 
-            # the rest of the line is open: up to its tlast if every latency gives one, else up to a core reset
+            # the rest of the line is open, up to its tlast if every latency gives one, else up to a core reset
             if kind is not None and line.number not in self.end_unsure:
                 self.beats.append((0, 1, group, BEAT_OPEN_TO_LAST))
                 continue

@@ -116,7 +116,7 @@ module kclock_resampler_tb;
     endfunction
 
     // STREAM CHECK
-    // Beats after a possible queue overflow are open: any beats up to a tlast, or up to a core reset
+    // Beats after a possible queue overflow are open, up to a tlast or up to a core reset
     localparam logic [1:0] BEAT_CHECKED = 2'd0;
     localparam logic [1:0] BEAT_OPEN_TO_LAST = 2'd1;
     localparam logic [1:0] BEAT_OPEN_TO_RESET = 2'd2;

@@ -86,7 +86,7 @@ def core_reset():
     recipe.trigger(1250)
     recipe.read_all(1750)
 
-    # reset while the open beat holds two lanes; the next line starts at lane 0
+    # reset with two lanes in the open beat, then a new line from lane 0
     recipe.write(1880, DELAY, 20)
     recipe.trigger(1890)
     recipe.phase(1700, 1900, 0)
