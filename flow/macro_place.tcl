@@ -111,10 +111,19 @@ dict for {key inst} $macros {
     lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# HALOS
+# A hard blockage over each macro and its halo keeps global placement out, as the cut rows keep out legalization.
+set halo $::env(MACRO_HALO)
+dict for {key inst} $macros {
+    set box [$inst getBBox]
+    set margin [expr {round($halo * $dbu)}]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+}
+
 # CHANNEL BLOCKAGES
 # Soft blockages keep the placer's logic out of the channels between columns, whose mouths otherwise overflow in
 # global routing. Repair buffers may still go there.
-set halo $::env(MACRO_HALO)
 foreach row_y [list $north_y $south_y] {
     for {set bank 0} {$bank < 3} {incr bank} {
         set x1 [expr {[lindex $columns $bank] + $width + $halo}]

@@ -155,4 +155,9 @@ foreach band $bands {
 # Pins are placed again now that the scan ports have their chains.
 source $::env(FLOW_DIR)/pins.tcl
 
+# LEGALIZATION
+# The buffers that timing-driven placement added may sit in macro halos until the cells are legalized.
+set_placement_padding -masters [lindex $::env(TIELO_CELL_AND_PORT) 0] -left 1 -right 1
+detailed_placement
+
 write_stage 3_2_scan
