@@ -239,7 +239,9 @@ At every clk_qtr edge the packer presents the next complete beat, if there is on
 ``tdata`` keeps its value while ``tvalid`` is low, and ``tlast`` is low then. The queue holds 11 k-samples per
 channel: two beats plus the three extra k-samples that a clk_qtr period lengthened by a divider restart can bring.
 At one edge per cycle those extra k-samples stay queued until the line ends, so one restart out of phase per line is
-absorbed at full rate, and a second one in the same line overflows the queue. A
+absorbed at full rate, and a second one in the same line can overflow the queue, depending on how long the two
+lengthened periods are and where the line starts against clk_qtr. After an overflow the beats of that line, and a
+line end that finds the queue full, are lost, and ``PACKER_OVERFLOW`` reports it. A
 k-sample that finds the queue full is dropped and sets ``STATUS.PACKER_OVERFLOW``.
 
 Clocks

@@ -42,3 +42,14 @@ reason = "scan chains are stitched after global placement; the RTL ties scan_out
 # POWER
 [power]
 workload = "test=workload"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "farrow_interpolator"
+text = ["farrow_coefficient = "]
+reason = "the coefficient table is a constant function read only at elaboration; all its rows are left out, and those for 4 and 5 taps and the default are never selected at TAPS = 6"
+
+[[coverage.exclude]]
+module = "farrow_interpolator"
+text = ["positive_part = (value > 0) ? value : 0;", "negative_part = (value < 0) ? value : 0;", "if (power == 3)"]
+reason = "inside constant functions that split the coefficients into signed digits at elaboration"
