@@ -82,8 +82,9 @@ clean-flow:
 # CHECKS
 CHECK_STAGE ?= 3_4_place
 check-floorplan:
-	CHECK_DB=$(BUILD_DIR)/$(CHECK_STAGE).odb CHECK_SETTINGS=$(FLOW_DIR)/config.mk \
-	    $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl | tee $(BUILD_DIR)/logs/check_floorplan.log | grep -v '^PASS'
+	@CHECK_DB=$(BUILD_DIR)/$(CHECK_STAGE).odb CHECK_SETTINGS=$(FLOW_DIR)/config.mk \
+	    $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl > $(BUILD_DIR)/logs/check_floorplan.log 2>&1; \
+	    status=$$?; grep '^FAIL\|^check_floorplan' $(BUILD_DIR)/logs/check_floorplan.log; exit $$status
 
 # The check must fail on a settings file that routes signals on met5, and on a database with one south macro
 # turned to R0.
