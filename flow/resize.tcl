@@ -10,7 +10,7 @@ repair_design -slew_margin 10 -cap_margin 10
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {20 * $dbu}]
-set offset [expr {($::env(MACRO_HALO) + 3) * $dbu}]
+set offset [expr {($::env(MACRO_HALO) + 1.5) * $dbu}]
 set added 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} continue
@@ -49,6 +49,24 @@ repair_design -slew_margin 10 -cap_margin 10
 set_placement_padding -global -left 0 -right 0
 set_placement_padding -masters [lindex $::env(TIELO_CELL_AND_PORT) 0] -left 1 -right 1
 detailed_placement
+
+# The distance that legalization left between each driven SRAM pin and its driver
+set farthest 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} continue
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^(addr0|addr1|wmask0)\[} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach other [[$iterm getNet] getITerms] {
+            if {![$other isOutputSignal]} continue
+            if {[[[$other getInst] getMaster] getName] eq [lindex $::env(TIELO_CELL_AND_PORT) 0]} continue
+            lassign [$iterm getAvgXY] found x y
+            lassign [$other getAvgXY] found driver_x driver_y
+            set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+        }
+    }
+}
+puts [format "SRAM pin drivers: farthest %.1f um" [expr {double($farthest) / $dbu}]]
+
 estimate_parasitics -placement
 write_stage 3_3_resize
 report_stage 3_3_resize
