@@ -114,3 +114,37 @@ image:
 	$(OPENROAD) $(BUILD_DIR)/write_def.tcl > $(BUILD_DIR)/logs/write_def.log 2>&1
 	$(PYTHON_EXE) $(FLOW_DIR)/layout_image.py $(BUILD_DIR)/$(REPORT_STAGE).def $(BUILD_DIR)/reports/$(REPORT_STAGE).png \
 	    $(PLATFORM_DIR)/sky130hd.lyp $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+# CONTINUOUS INTEGRATION
+SIGNOFF_CONFIG = signoff/kclock_resampler.toml
+SIGNOFF_OUT = $(PROJECT_DIR)/build/signoff
+.PHONY: ci ci-function ci-model ci-mtbf ci-flow early
+ci: ci-model ci-function ci-mtbf ci-flow
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/function
+
+# The vectors are generated files: regenerating them must leave the checkout unchanged.
+ci-model:
+	python3 model/test_model.py
+	@mkdir -p $(PROJECT_DIR)/build/model
+	@if python3 model/test_model.py --wrong-input > $(PROJECT_DIR)/build/model/wrong_input.log 2>&1; then \
+	    echo "model checks passed on a wrong input"; exit 1; fi
+	@echo "model checks failed on a wrong input, as they must"
+	python3 tests/cases/generate.py > $(PROJECT_DIR)/build/model/generate.log
+	git diff --exit-code --stat -- tb/vectors
+
+ci-mtbf:
+	@mkdir -p $(PROJECT_DIR)/build/sync_mtbf
+	tclsh spice/sync_mtbf/mtbf.tcl > $(PROJECT_DIR)/build/sync_mtbf/mtbf.log
+	grep -A5 "^stages" $(PROJECT_DIR)/build/sync_mtbf/mtbf.log
+	@# The RTL and the specification use two stages: the calculation must still choose two
+	grep -q "^chosen: 2 stages" $(PROJECT_DIR)/build/sync_mtbf/mtbf.log
+	sh tests/cases/sync_mtbf_bad_corner.sh
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_4_place.odb --out $(SIGNOFF_OUT)/early
+
+ci-flow: early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-fault
