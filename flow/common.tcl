@@ -24,8 +24,9 @@ proc read_constraints {} {
         error "$::env(SDC_FILE) names what the design lacks"
     }
 
-    # The flow leaves the scan enable free, so that the shift paths between scan flops get hold repair too.
-    unset_case_analysis [get_ports scan_en]
+    # The flow leaves the scan enable free, so that the shift paths between scan flops get hold repair too, and
+    # the mode select and scan inputs free, so that repair buffers their long nets from the west pins.
+    unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
 
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
