@@ -83,8 +83,8 @@ clean-flow:
 CHECK_STAGE ?= 3_4_place
 check-floorplan:
 	@CHECK_DB=$(BUILD_DIR)/$(CHECK_STAGE).odb CHECK_SETTINGS=$(FLOW_DIR)/config.mk \
-	    $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl > $(BUILD_DIR)/logs/check_floorplan.log 2>&1; \
-	    status=$$?; grep '^FAIL\|^check_floorplan' $(BUILD_DIR)/logs/check_floorplan.log; exit $$status
+	    $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl > $(BUILD_DIR)/logs/check_floorplan_$(CHECK_STAGE).log 2>&1; \
+	    status=$$?; grep '^FAIL\|^check_floorplan' $(BUILD_DIR)/logs/check_floorplan_$(CHECK_STAGE).log; exit $$status
 
 # The check must fail on a settings file that routes signals on met5, and on a database with one south macro
 # turned to R0.
