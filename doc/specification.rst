@@ -383,6 +383,9 @@ leaves about 10.5 ns of logic and wire.
      - 25 - 13.0 - 0.8 = 11.2 ns, and 25 - 12.5 - 0.8 = 11.7 ns to the pin
    * - packer to east pin
      - 50 - 20 - 1.0 = 29 ns
+   * - ``sweep_trig``, ``core_rst_n`` and ``axi_aresetn`` to their first register
+     - at most 6.5 ns, the west inputs' share of a cycle (12.5 - 5.6 - 0.4), so the synchronized event keeps the
+       synchronizer's own uncertainty of one cycle
 
 The SRAM address and mask pins carry a 0.04 ns max_transition in the macro's Liberty, which no cell meets at ss. The
 flow gets a run-time copy of the view without it, and the constraints set a max transition on those pins. The macros

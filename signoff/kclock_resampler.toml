@@ -2,9 +2,9 @@ include = "signoff/kclock_resampler.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
 
 # MODES
 [[mode]]
@@ -31,6 +31,22 @@ scheme = "reset"
 from = ["core_rst_n", "axi_aresetn"]
 modes = ["func"]
 reason = "both resets pass a two-flop synchronizer in their own domain"
+
+# PORTS
+# The specification bounds the asynchronous inputs to the west pins' in-block share of a clk_core cycle.
+[timing]
+max_delay_ns = 6.5
+
+# In func mode the last flop of each chain drives scan_out, so the port gets the west edge's budget.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 5.6]
+
+# SRAM PINS
+[[timing.macro_pin]]
+name = ["u_history.u_ch*_bank*.u_macro/addr0", "u_history.u_ch*_bank*.u_macro/addr1", "u_history.u_ch*_bank*.u_macro/wmask0"]
+reason = "the macro's Liberty limits these inputs to 0.04 ns, which no sky130hd cell meets at ss; the run-time view drops it, the SDC sets 0.5 ns, and a final driver sits within about 20 um of each pin"
 
 # SCAN
 [[inserted]]
