@@ -351,7 +351,12 @@ Floorplan
 ---------
 
 Utilization is standard cells, taps and macros over the core area, at 45%. The outline is a 1.5:1 rectangle, long side
-east-west. The two rows of macros face the middle band, where the loop and the write path sit: channel 0 in the north
+east-west. The first synthesis gives 251,500 um2 of standard cells and the eight macros 1,525,700 um2. We allow about
+24,000 um2 for scan flip-flops, 45,000 um2 for taps and 42,000 um2 (15% of the logic) for the clock tree and repair,
+so the core is (1,525,700 + 362,500) / 0.45 = 4.20 mm2, or 2,509.8 by 1,672.8 um. Rows and the macros' 6.9 um
+top-edge grid coincide only every 938.4 um, which fixes the two macro rows at y = 231.2 um and 1,169.6 um in the core
+and gives bands of 168.6, 540.9 and 168.3 um from south to north, with a 230 um west strip and a 181 um east strip.
+The die adds 20.24 um in x and 62.56 um in y on each side. The two rows of macros face the middle band, where the loop and the write path sit: channel 0 in the north
 row (R0, read data towards the north band and its interpolator), channel 1 in the south row (MX). Bank *b* of both
 channels shares a column, because both get the same read address. The input stage, the clock root and the scan pins
 sit at the west edge, the AXI slave under the north pins and the packer at the east edge. Signals route on met1 to
@@ -401,3 +406,11 @@ Power
 Idle (no sweep, no fringe edges, AXI idle, converter valid) standard-cell power must be at most 15% of full-load
 standard-cell power, both measured on the final netlist with extracted parasitics. Static IR drop is at most 3% per
 rail, with 6 mW per SRAM.
+
+The block is flat, so the whole 3% (54 mV at 1.8 V) is its own. We estimate the load at 48 mW for the macros and about
+30 mW for the standard cells at full load, about 43 mA per rail. Each rail has a met5 strap every 27.2 um, 61 in all,
+1.6 um wide and 2,510 um long, which is about 45 ohm at 0.0285 ohm per square. The chip's grid meets the block at the
+west and east ends of the straps, so a strap carries about 0.7 mA spread along its length and drops about I R / 8, or
+4 mV, at its middle. Current drawn under a macro row is denser, so we keep a factor of three for it and for the met4
+straps and met1 rails below, which gives about 12 mV, a quarter of the limit. These figures are estimates from the
+grid's pitch and the plan's power, and sign-off's ir check, fed at the strap ends, gives the measured drop.

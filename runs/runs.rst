@@ -1,0 +1,46 @@
+Runs
+====
+
+Every flow run that decided something, newest last. Timing is at ss 1.60 V 100 C for setup and ff 1.95 V -40 C for
+hold, with scan flops, clock gates, 5% OCV and the specification's uncertainty, and with ideal clocks before the clock
+tree. Area is standard cells and taps. Overflow is from a global-route estimate at placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - clk_core WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `synth-stock <synth-stock.rst>`_
+     - c7db047
+     - placement
+     - -8.28
+     - -293.6
+     - not read
+     - not run
+     - not run
+     - 233,820
+   * - `synth-taps <synth-taps.rst>`_
+     - 23810ea
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 251,543 (at TAPS = 6)
+   * - `place-1 <place-1.rst>`_
+     - 1d3e7c5
+     - detailed placement
+     - +1.035
+     - 0
+     - +0.093
+     - 0
+     - not run
+     - 415,228
