@@ -34,7 +34,7 @@ tree. Area is standard cells and taps. Overflow is from a global-route estimate 
      -
      -
      -
-     - 251,543 (at TAPS = 6)
+     - 250,478 (TAPS = 6)
    * - `place-1 <place-1.rst>`_
      - 1d3e7c5
      - detailed placement
