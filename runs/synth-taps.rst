@@ -31,5 +31,5 @@ TAPS stays at 6, the planned value, which comes nearest to the estimate. The 5-t
 The count at 4 taps is well below the requirements' figure of about 31,000, because the 4-tap coefficients are the
 cubic Lagrange ones, whose signed digits are few.
 
-The first synthesis of the committed RTL at TAPS = 6 gave 37,167 cells (place-1 uses it). The 37,261 above is from
-the later RTL in which the stream registers take the core reset synchronously.
+The first synthesis at TAPS = 6, before the stream registers took the core reset synchronously, gave 37,167 cells.
+The 37,261 above, and place-1, are from the later RTL.
