@@ -17,7 +17,23 @@ run are the next work.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-@TARGETS@
+| Throughput | 1 k-sample per channel per clk_core cycle | 1.000 (`FIGURE ksamples_per_cycle`, run `test=workload`) | `make ci-function`, 79bce88 |
+| Size | about 38,000 cells, TAPS 4 to 6 | 37,261 cells at TAPS = 6 | [synth-taps](runs/synth-taps.rst), 23810ea |
+| Setup, clk_core 12.5 ns at ss 1.60 V 100 C | slack >= 0 (within 5% at placement) | +1.035 ns placed, ideal clocks; routed not run | [place-1](runs/place-1.rst), 1d3e7c5 |
+| Setup, clk_half 25 ns and clk_qtr 50 ns at ss | slack >= 0 | +5.461 ns and +5.005 ns placed, ideal clocks | [place-1](runs/place-1.rst), 1d3e7c5 |
+| Hold at ss and ff | slack >= 0, 50 ps uncertainty | +0.093 ns at ff placed, ideal clocks; not run at ss | [place-1](runs/place-1.rst), 1d3e7c5 |
+| Insertion delay, clk_core, clk_half, clk_qtr | at most 3.5 ns | not measured yet |  |
+| Skew within a clock / clk_core to divided clocks | 0.6 ns / 0.7 ns at both corners | not measured yet |  |
+| Idle standard-cell power | at most 15% of full load | not measured yet |  |
+| Static IR drop | 3% per rail, 6 mW per SRAM | about 12 mV (0.7%), an estimate in the specification; not measured |  |
+| Utilization | 45% | 46.2% placed (check tolerance +/- 3%) | [place-1](runs/place-1.rst), 1d3e7c5 |
+| Outline | 1.5:1, long side east-west | core 2,509.76 x 1,672.80 um (1.500:1) | [place-1](runs/place-1.rst), 1d3e7c5 |
+| Layers | signals met1 to met4, power met4 and met5 | as set, held by `make check-floorplan` | [place-1](runs/place-1.rst), 1d3e7c5 |
+| Scan | 8 chains | 8 chains of 476 and 477 flops, stitched by location | [place-1](runs/place-1.rst), 1d3e7c5 |
+| Trigger synchronizer MTBF | 20,000 units for ten years (2.0e5 years) | 5.2e39 years with 2 stages | `tclsh spice/sync_mtbf/mtbf.tcl`, 2765913 |
+| Coverage | 90% of lines and branches | 100% of counted lines and branches (constant functions left out, with reasons) | `make ci-function`, 79bce88 |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 19 of 20 | `make ci-function`, 79bce88 |
+| Sign-off | SIGNOFF PASS | not run beyond `--early` (SIGNOFF PARTIAL on the placed database) | [place-1](runs/place-1.rst) |
 
 ## Documents
 
@@ -44,3 +60,16 @@ and the floorplan and scan target check with its fault cases. `.ci/run` installs
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make report` (slack by clock and the congestion
 report), `make image`.
+
+## Open items
+
+- Clock tree, routing, fill and GDS are being built and have not been judged. The full `signoff run`, with gate
+  simulation, equivalence, crossings, extracted timing in both modes, power, IR drop, DRC and LVS, has not been run.
+- The project's own scripts for insertion delay and skew, idle power, scan shift simulation and the four-state
+  simulation are not written yet, so those targets have no figure.
+- Three mutants survive the bench. Two (13 and 95) only keep the idle gate open, which changes no port and shows only
+  in power. The third (28) changes a beat only when a line end meets three complete beats in the packer queue, which
+  depends on the arrival latency that the specification leaves free.
+- The placer puts most of channel 1's logic in the middle band, not in the south band that the plan draws.
+- The power grid uses met4 and met5 straps at the kit's stock pitch, which the IR estimate in the specification rests
+  on; it has not been sized from a measured drop.
