@@ -148,3 +148,17 @@ early: place
 ci-flow: early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fault
+	$(MAKE) four-state four-state-fault
+	$(MAKE) scan-shift scan-shift-fault
+
+# BACK END AND OWN CHECKS
+include flow/backend.mk
+include checks/checks.mk
+
+# SIGN-OFF
+# The project's own checks run first, so that they report even when the sign-off run fails.
+.PHONY: signoff
+signoff: gds
+	$(MAKE) four-state
+	$(MAKE) scan-shift SCAN_DB=build/flow/6_final.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
