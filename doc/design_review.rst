@@ -28,7 +28,7 @@ is named by its plusargs (``test=NAME``), and a flow run by its record in runs/.
      - high
      - The divided clocks are clk_core through two ``sdlclkp`` gates enabled by the divider counter, as generated
        clocks on the gate outputs. Scan opens the gates through the test enable, so there are no branch muxes.
-     - clock-tree run after CTS and after routing, at both corners (not run yet)
+     - clock reports after CTS, global route and extraction at both corners (runs/route-1.rst); the 3.5 ns insertion limit is missed at ss
    * - R3
      - The SRAM address and mask pins carry a 0.04 ns max_transition that no driver meets at ss into 8 fF, so
        ``electrical`` fails and repair_design stops with RSZ-0090. addr1[0] lies on the outer macro edge, about 1.6 mm
@@ -37,19 +37,19 @@ is named by its plusargs (``test=NAME``), and a flow run by its record in runs/.
      - The flow reads a run-time copy of the macro view without that limit, the constraints set a max transition on
        those pins, and the pins are listed under ``[[timing.macro_pin]]`` with the reason. The address distance in the
        budget is 1.6 mm.
-     - flow run to placement and ``signoff --early``; the full timing group later
+     - runs/place-1.rst (``signoff --early`` passes ``sdc`` with the macro pins listed); the full timing group later
    * - R4
      - The locked ``cells = 76000`` lets synthesis hold 114,000 cells, three times the 38,000 estimate.
      - high
      - No change. 38,000 is an estimate, and synthesis settings alone move the count by half. The size is held by
        choosing ``TAPS`` from the count at the first synthesis, without padding or cutting function.
-     - synthesis cell count per ``TAPS`` in runs/
+     - runs/synth-taps.rst (22,402, 34,080 and 37,261 cells at 4, 5 and 6 taps)
    * - R5
      - Error subtraction, gain shift, update, delay subtraction and clamp in one loop cycle sum to about 17.4 ns at ss.
      - medium
      - The delay is subtracted at the timestamp, the recursion alone closes in one cycle with the prediction in
        carry-save form, and the clamp moved into the read-address cycle.
-     - placed timing at ss with scan, gates, OCV and uncertainty
+     - runs/place-1.rst (clk_core +1.035 ns at ss after placement)
    * - R6
      - The delay measurement takes the wrong edge: a trigger while fringes of the old line still arrive gives an
        interval of a few samples, a stale previous-phase bit in a gated decoder makes a false edge at wake, and a first
@@ -104,7 +104,7 @@ is named by its plusargs (``test=NAME``), and a flow run by its record in runs/.
      - No change to the limits. The crossing entries in the sign-off configuration follow the implementation, with
        the stage count from the MTBF calculation, and the specification states the ``max_delay`` bound that the
        constraints apply.
-     - sign-off ``crossings``, ``constrained`` and ``sdc`` checks
+     - ``signoff --early`` (``constrained`` and ``sdc`` pass with max_delay 6.5 ns, runs/place-1.rst); ``crossings`` needs the final netlist
    * - S1
      - A delay measured in a sweep takes effect after that sweep's first edges, so the loop smooths a step of the
        delay into the line. With the active delay at 400, a measurement of 440 and edges 4 samples apart, the loop

@@ -44,3 +44,12 @@ tree. Area is standard cells and taps. Overflow is from a global-route estimate 
      - 0
      - not run
      - 415,228
+   * - `route-1 <route-1.rst>`_
+     - 2be1219
+     - GDS, sign-off
+     - -0.041 (extracted, sign-off)
+     - -0.041
+     - -0.430 (shift, ss)
+     - 0
+     - 0 (router); 52 antenna nets
+     - 415,228 (placed, before the tree)

@@ -16,8 +16,10 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # MACROS
+# The run-time copy adds ANTENNAGATEAREA to the input pins, so that the flow protects the nets into the macros.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # CROSSINGS
 [[crossing]]
@@ -69,3 +71,24 @@ reason = "the coefficient table is a constant function read only at elaboration;
 module = "farrow_interpolator"
 text = ["positive_part = (value > 0) ? value : 0;", "negative_part = (value < 0) ? value : 0;", "if (power == 3)"]
 reason = "inside constant functions that split the coefficients into signed digits at elaboration"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "the slave answers every access with OKAY, unmapped addresses included, as the interface specification states"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_rdata[28]", "s_axi_rdata[29]"]
+reason = "no register has a field in bits 29 and 28; the register map reads them as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are word-aligned, and the interface specification ignores address bits 1 and 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no writable field lies in bits 31 to 27"
