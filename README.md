@@ -10,8 +10,9 @@ clk_half and clk_qtr are made inside the block by two clock gates.
 
 ![placed layout](runs/images/place.png)
 
-The block is **not signed off**. It has been taken through placement. Clock tree, routing, GDS and the full sign-off
-run are the next work.
+The block is **not signed off**. It has been taken once through clock tree, routing and GDS, and the first full
+sign-off run (runs/route-1.rst) left setup, hold, slew, clock-slew and antenna misses, listed with their figures in
+signoff/pending. The clock tree misses the 3.5 ns insertion limit at ss.
 
 ## Targets and results
 
@@ -19,21 +20,21 @@ run are the next work.
 |---|---|---|---|
 | Throughput | 1 k-sample per channel per clk_core cycle | 1.000 (`FIGURE ksamples_per_cycle`, run `test=workload`) | `make ci-function`, 79bce88 |
 | Size | about 38,000 cells, TAPS 4 to 6 | 37,261 cells at TAPS = 6 | [synth-taps](runs/synth-taps.rst), 23810ea |
-| Setup, clk_core 12.5 ns at ss 1.60 V 100 C | slack >= 0 (within 5% at placement) | +1.035 ns placed, ideal clocks; routed not run | [place-1](runs/place-1.rst), 1d3e7c5 |
+| Setup, clk_core 12.5 ns at ss 1.60 V 100 C | slack >= 0 (within 5% at placement) | +1.035 ns placed, ideal clocks; -0.041 ns routed and extracted (one path, the clk_qtr gate enable) | [place-1](runs/place-1.rst), 1d3e7c5; [route-1](runs/route-1.rst), 2be1219 |
 | Setup, clk_half 25 ns and clk_qtr 50 ns at ss | slack >= 0 | +5.461 ns and +5.005 ns placed, ideal clocks | [place-1](runs/place-1.rst), 1d3e7c5 |
-| Hold at ss and ff | slack >= 0, 50 ps uncertainty | +0.093 ns at ff placed, ideal clocks; not run at ss | [place-1](runs/place-1.rst), 1d3e7c5 |
-| Insertion delay, clk_core, clk_half, clk_qtr | at most 3.5 ns | not measured yet |  |
-| Skew within a clock / clk_core to divided clocks | 0.6 ns / 0.7 ns at both corners | not measured yet |  |
+| Hold at ss and ff | slack >= 0, 50 ps uncertainty | func met at every corner routed; shift -0.430 ns at ss and -0.192 ns at ff | [route-1](runs/route-1.rst), 2be1219 |
+| Insertion delay, clk_core, clk_half, clk_qtr | at most 3.5 ns | 4.52, 4.52 and 4.26 ns at ss (flow report after extraction, not trusted; 5.9 to 6.3 ns at global route) | [route-1](runs/route-1.rst), 2be1219 |
+| Skew within a clock / clk_core to divided clocks | 0.6 ns / 0.7 ns at both corners | 1.11 / 0.86 ns at ss, 0.39 / 0.30 ns at ff (flow report after extraction) | [route-1](runs/route-1.rst), 2be1219 |
 | Idle standard-cell power | at most 15% of full load | not measured yet |  |
 | Static IR drop | 3% per rail, 6 mW per SRAM | about 12 mV (0.7%), an estimate in the specification; not measured |  |
 | Utilization | 45% | 46.2% placed (check tolerance +/- 3%) | [place-1](runs/place-1.rst), 1d3e7c5 |
 | Outline | 1.5:1, long side east-west | core 2,509.76 x 1,672.80 um (1.500:1) | [place-1](runs/place-1.rst), 1d3e7c5 |
 | Layers | signals met1 to met4, power met4 and met5 | as set, held by `make check-floorplan` | [place-1](runs/place-1.rst), 1d3e7c5 |
-| Scan | 8 chains | 8 chains of 476 and 477 flops, stitched by location | [place-1](runs/place-1.rst), 1d3e7c5 |
+| Scan | 8 chains | 8 chains of 476 and 477 flops; `make scan-shift` passes on the routed netlist | [place-1](runs/place-1.rst), [route-1](runs/route-1.rst) |
 | Trigger synchronizer MTBF | 20,000 units for ten years (2.0e5 years) | 5.2e39 years with 2 stages | `tclsh spice/sync_mtbf/mtbf.tcl`, 2765913 |
 | Coverage | 90% of lines and branches | 100% of counted lines and branches (constant functions left out, with reasons) | `make ci-function`, 79bce88 |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 19 of 20 | `make ci-function`, 79bce88 |
-| Sign-off | SIGNOFF PASS | not run beyond `--early` (SIGNOFF PARTIAL on the placed database) | [place-1](runs/place-1.rst) |
+| Sign-off | SIGNOFF PASS | first full run: slack, electrical, clocks and antenna fail | [route-1](runs/route-1.rst), 2be1219 |
 
 ## Documents
 
@@ -63,10 +64,12 @@ report), `make image`.
 
 ## Open items
 
-- Clock tree, routing, fill and GDS are being built and have not been judged. The full `signoff run`, with gate
-  simulation, equivalence, crossings, extracted timing in both modes, power, IR drop, DRC and LVS, has not been run.
-- The project's own scripts for insertion delay and skew, idle power, scan shift simulation and the four-state
-  simulation are not written yet, so those targets have no figure.
+- The misses of the first full sign-off run (runs/route-1.rst) stand in signoff/pending with their figures: one setup
+  path on the clk_qtr gate enable, hold in shift mode, slew against the design-wide 0.5 ns limit, clock slew behind
+  one leaf, and 52 antenna nets.
+- The clock tree misses the 3.5 ns insertion limit at ss, and the extracted clock figures of the flow's report are
+  not trusted. There is no own script for insertion, skew and crossing skew yet, nor for idle power, so those targets
+  have no signed figure. The four-state and scan shift simulations (`make four-state`, `make scan-shift`) pass.
 - Three mutants survive the bench. Two (13 and 95) only keep the idle gate open, which changes no port and shows only
   in power. The third (28) changes a beat only when a line end meets three complete beats in the packer queue, which
   depends on the arrival latency that the specification leaves free.
