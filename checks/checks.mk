@@ -49,4 +49,51 @@ scan-shift-fault:
 	    ! grep -q 'problems in the chain trace' $(SCAN_FAULT_OUT)/gate_closed/check.log
 	@echo "scan-shift-fault: both bad netlists were caught"
 
+# CLOCK TREE
+# Insertion delay and skew of the routed trees against the specification's limits, one openroad session per
+# corner with sign-off's extracted parasitics. The fault target tightens the insertion limit to 0.1 ns, which the
+# root mux and a gate alone exceed, and removes a SPEF.
+CLOCK_DB ?= build/flow/6_final.odb
+CLOCK_SIGNOFF_OUT ?= build/signoff/kclock_resampler
+CLOCK_SPEF_SLOW ?= $(CLOCK_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
+CLOCK_SPEF_FAST ?= $(CLOCK_SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
+CLOCK_OUT = $(OWN_BUILD)/clock_check
+CLOCK_FAULT_OUT = $(CLOCK_OUT)/fault
+CLOCK_OPENROAD = openroad -no_init -threads 1 -exit
+
+.PHONY: clock-check clock-check-fault
+
+# The two corners run at the same time, one thread each.
+clock-check:
+	@mkdir -p $(CLOCK_OUT)
+	@( CORNERS=slow CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF_SLOW) $(CLOCK_OPENROAD) checks/clock_check.tcl \
+	    > $(CLOCK_OUT)/slow.log 2>&1; echo $$? > $(CLOCK_OUT)/slow.status ) & \
+	( CORNERS=fast CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF_FAST) $(CLOCK_OPENROAD) checks/clock_check.tcl \
+	    > $(CLOCK_OUT)/fast.log 2>&1; echo $$? > $(CLOCK_OUT)/fast.status ) & wait
+	@status=0; for corner in slow fast; do \
+	    grep '^PASS\|^FAIL\|^clock_check' $(CLOCK_OUT)/$$corner.log; \
+	    code=$$(cat $(CLOCK_OUT)/$$corner.status); \
+	    if [ $$code -gt $$status ]; then status=$$code; fi; \
+	    if [ $$code -ne 0 ] && ! grep -q '^FAIL' $(CLOCK_OUT)/$$corner.log; then \
+	        echo "FAIL clock_check: the $$corner session ended with status $$code"; tail -5 $(CLOCK_OUT)/$$corner.log; fi; \
+	done; exit $$status
+
+clock-check-fault:
+	@mkdir -p $(CLOCK_FAULT_OUT) && rm -f $(CLOCK_FAULT_OUT)/missing.spef
+	@( CORNERS=fast CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF_FAST) CLOCK_CHECK_INSERTION_NS=0.1 \
+	    $(CLOCK_OPENROAD) checks/clock_check.tcl > $(CLOCK_FAULT_OUT)/tight_insertion.log 2>&1; \
+	    echo $$? > $(CLOCK_FAULT_OUT)/tight_insertion.status ) & \
+	( CORNERS=slow CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_FAULT_OUT)/missing.spef \
+	    $(CLOCK_OPENROAD) checks/clock_check.tcl > $(CLOCK_FAULT_OUT)/missing_spef.log 2>&1; \
+	    echo $$? > $(CLOCK_FAULT_OUT)/missing_spef.status ) & wait
+	@grep '^FAIL' $(CLOCK_FAULT_OUT)/tight_insertion.log; \
+	    test "$$(cat $(CLOCK_FAULT_OUT)/tight_insertion.status)" -eq 1 && \
+	    grep -q '^FAIL ff_n40C_1v95 clk_core insertion delay over [0-9]* pins [0-9.]* ns, at most 0.100$$' \
+	        $(CLOCK_FAULT_OUT)/tight_insertion.log
+	@grep '^FAIL' $(CLOCK_FAULT_OUT)/missing_spef.log; \
+	    test "$$(cat $(CLOCK_FAULT_OUT)/missing_spef.status)" -eq 2 && \
+	    grep -q '^FAIL clock_check: cannot read the inputs, $(CLOCK_FAULT_OUT)/missing.spef is missing' \
+	        $(CLOCK_FAULT_OUT)/missing_spef.log
+	@echo "clock-check-fault: the tight limit and the missing SPEF were caught"
+
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)
