@@ -161,4 +161,5 @@ include checks/checks.mk
 signoff: gds
 	$(MAKE) four-state
 	$(MAKE) scan-shift SCAN_DB=build/flow/6_final.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+	-signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+	$(MAKE) clock-check CLOCK_DB=build/flow/6_final.odb

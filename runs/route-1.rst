@@ -21,6 +21,13 @@ Clock figures from flow/clock_report.tcl, one corner loaded per session (ns)::
     6_final, ss        3.41-4.52 (1.11)   4.49-4.52 (0.03)   4.25-4.26 (0.00)   0.86
     6_final, ff        1.24-1.63 (0.39)   1.61-1.63 (0.02)   1.52-1.53 (0.00)   0.30
 
+``make clock-check CLOCK_SIGNOFF_OUT=build/signoff/full`` reads sign-off's extracted parasitics instead, one corner
+per session::
+
+    FAIL ss_100C_1v60 clk_core insertion 6.235 ns (3.5), skew 1.075 ns (0.6); clk_half 5.960 (skew 0.171);
+         clk_qtr 5.665 (skew 0.258); crossing skew 0.405 to clk_half and 0.461 to clk_qtr (0.7)
+    PASS ff_n40C_1v95 insertion 2.275, 2.140 and 2.020 ns; skew 0.402, 0.061 and 0.085; crossings 0.112 and 0.133
+
 Insertion delay misses the 3.5 ns limit at ss at every stage. The mux and gate take about 0.7 ns, each buffer level
 about 0.45 ns, and the gated branch has two repeaters, a tap and five or six tree levels. About 1.5 ns of it is the
 delay cells added to line the branches up, and a trim target raised in the second round added about 0.6 ns of that.

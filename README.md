@@ -23,8 +23,8 @@ signoff/pending. The clock tree misses the 3.5 ns insertion limit at ss.
 | Setup, clk_core 12.5 ns at ss 1.60 V 100 C | slack >= 0 (within 5% at placement) | +1.035 ns placed, ideal clocks; -0.041 ns routed and extracted (one path, the clk_qtr gate enable) | [place-1](runs/place-1.rst), 1d3e7c5; [route-1](runs/route-1.rst), 2be1219 |
 | Setup, clk_half 25 ns and clk_qtr 50 ns at ss | slack >= 0 | +5.461 ns and +5.005 ns placed, ideal clocks | [place-1](runs/place-1.rst), 1d3e7c5 |
 | Hold at ss and ff | slack >= 0, 50 ps uncertainty | func met at every corner routed; shift -0.430 ns at ss and -0.192 ns at ff | [route-1](runs/route-1.rst), 2be1219 |
-| Insertion delay, clk_core, clk_half, clk_qtr | at most 3.5 ns | 4.52, 4.52 and 4.26 ns at ss (flow report after extraction, not trusted; 5.9 to 6.3 ns at global route) | [route-1](runs/route-1.rst), 2be1219 |
-| Skew within a clock / clk_core to divided clocks | 0.6 ns / 0.7 ns at both corners | 1.11 / 0.86 ns at ss, 0.39 / 0.30 ns at ff (flow report after extraction) | [route-1](runs/route-1.rst), 2be1219 |
+| Insertion delay, clk_core, clk_half, clk_qtr | at most 3.5 ns | 6.235, 5.960 and 5.665 ns at ss (miss); 2.275, 2.140 and 2.020 ns at ff | `make clock-check` on [route-1](runs/route-1.rst), d00ce48 |
+| Skew within a clock / clk_core to divided clocks | 0.6 ns / 0.7 ns at both corners | ss: 1.075 (clk_core, miss), 0.171, 0.258 / 0.405 and 0.461; ff: 0.402, 0.061, 0.085 / 0.112 and 0.133 | `make clock-check` on [route-1](runs/route-1.rst), d00ce48 |
 | Idle standard-cell power | at most 15% of full load | not measured yet |  |
 | Static IR drop | 3% per rail, 6 mW per SRAM | about 12 mV (0.7%), an estimate in the specification; not measured |  |
 | Utilization | 45% | 46.2% placed (check tolerance +/- 3%) | [place-1](runs/place-1.rst), 1d3e7c5 |
@@ -67,9 +67,9 @@ report), `make image`.
 - The misses of the first full sign-off run (runs/route-1.rst) stand in signoff/pending with their figures: one setup
   path on the clk_qtr gate enable, hold in shift mode, slew against the design-wide 0.5 ns limit, clock slew behind
   one leaf, and 52 antenna nets.
-- The clock tree misses the 3.5 ns insertion limit at ss, and the extracted clock figures of the flow's report are
-  not trusted. There is no own script for insertion, skew and crossing skew yet, nor for idle power, so those targets
-  have no signed figure. The four-state and scan shift simulations (`make four-state`, `make scan-shift`) pass.
+- The clock tree misses the 3.5 ns insertion limit at ss on all three clocks and the 0.6 ns skew limit on clk_core
+  (`make clock-check`, with sign-off's extracted parasitics). The flow's own clock report, from another extraction,
+  reads 4.5 ns, and the difference is not understood yet. There is no own script for idle power yet. The four-state and scan shift simulations (`make four-state`, `make scan-shift`) pass.
 - Three mutants survive the bench. Two (13 and 95) only keep the idle gate open, which changes no port and shows only
   in power. The third (28) changes a beat only when a line end meets three complete beats in the packer queue, which
   depends on the arrival latency that the specification leaves free.
