@@ -156,10 +156,12 @@ include flow/backend.mk
 include checks/checks.mk
 
 # SIGN-OFF
-# The project's own checks run first, so that they report even when the sign-off run fails.
+# The project's own checks run whatever the sign-off verdict, and any failure fails the target.
 .PHONY: signoff
 signoff: gds
 	$(MAKE) four-state
 	$(MAKE) scan-shift SCAN_DB=build/flow/6_final.odb
-	-signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
-	$(MAKE) clock-check CLOCK_DB=build/flow/6_final.odb
+	@status=0; \
+	    signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	    $(MAKE) clock-check CLOCK_DB=build/flow/6_final.odb || status=1; \
+	    exit $$status

@@ -70,6 +70,15 @@ Diagnosis and class of each miss:
 
 .. image:: images/route.png
 
-Not judged in this record: routing, power, ir, drc, lvs and goals, which were still running when it was written
-(see the runs table for their results if they finished). Idle power and the clock targets have no own script yet, and
-the figures above come from the flow's report.
+The run ended (3,060 s for drc) with::
+
+    PASS  routing, ir, lvs, drc, rtl, mutants, power, goals
+    ERROR record       runs/signoff.csv has no row for kclock_resampler: run once with --record, and commit it
+    figures: synth_cells=37253 die_area_um2=4.5851e+06 core_area_um2=4.1983e+06 cell_area_um2=4.2006e+05
+             power_mw=126.66 setup_slack_ns=-0.041105 hold_slack_ns=-0.43019
+    SIGNOFF FAIL kclock_resampler (not signed off): 24 passed; failed: structure, antenna, slack, clocks, electrical, record
+
+DRC and LVS treat the SRAMs as the kit's black boxes, and density was not checked. IR drop passed with the supplies
+fed over all 61 and 62 met5 pin shapes, which is the optimistic feed, and the SRAM power is the 6 mW estimate. The
+structure failure is answered by the allow list added after this run (``--only structure`` then passed). There is no
+record row yet, because a recorded run should come from a design that passes. Idle power has no own script yet.

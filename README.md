@@ -26,7 +26,7 @@ signoff/pending. The clock tree misses the 3.5 ns insertion limit at ss.
 | Insertion delay, clk_core, clk_half, clk_qtr | at most 3.5 ns | 6.235, 5.960 and 5.665 ns at ss (miss); 2.275, 2.140 and 2.020 ns at ff | `make clock-check` on [route-1](runs/route-1.rst), d00ce48 |
 | Skew within a clock / clk_core to divided clocks | 0.6 ns / 0.7 ns at both corners | ss: 1.075 (clk_core, miss), 0.171, 0.258 / 0.405 and 0.461; ff: 0.402, 0.061, 0.085 / 0.112 and 0.133 | `make clock-check` on [route-1](runs/route-1.rst), d00ce48 |
 | Idle standard-cell power | at most 15% of full load | not measured yet |  |
-| Static IR drop | 3% per rail, 6 mW per SRAM | about 12 mV (0.7%), an estimate in the specification; not measured |  |
+| Static IR drop | 3% per rail, 6 mW per SRAM | sign-off `ir` passes, fed over all met5 pin shapes (optimistic feed); estimate in the specification about 12 mV | [route-1](runs/route-1.rst), 2be1219 |
 | Utilization | 45% | 46.2% placed (check tolerance +/- 3%) | [place-1](runs/place-1.rst), 1d3e7c5 |
 | Outline | 1.5:1, long side east-west | core 2,509.76 x 1,672.80 um (1.500:1) | [place-1](runs/place-1.rst), 1d3e7c5 |
 | Layers | signals met1 to met4, power met4 and met5 | as set, held by `make check-floorplan` | [place-1](runs/place-1.rst), 1d3e7c5 |
@@ -34,7 +34,7 @@ signoff/pending. The clock tree misses the 3.5 ns insertion limit at ss.
 | Trigger synchronizer MTBF | 20,000 units for ten years (2.0e5 years) | 5.2e39 years with 2 stages | `tclsh spice/sync_mtbf/mtbf.tcl`, 2765913 |
 | Coverage | 90% of lines and branches | 100% of counted lines and branches (constant functions left out, with reasons) | `make ci-function`, 79bce88 |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 19 of 20 | `make ci-function`, 79bce88 |
-| Sign-off | SIGNOFF PASS | first full run: slack, electrical, clocks and antenna fail | [route-1](runs/route-1.rst), 2be1219 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the first full run: 24 checks pass (drc, lvs, equiv, rtl, gatesim, crossings, ir, power among them); slack, electrical, clocks, antenna and record fail | [route-1](runs/route-1.rst), 2be1219 |
 
 ## Documents
 
