@@ -130,6 +130,17 @@ def trace_chains(instances, aliases):
     return chains, len(flops), problems
 
 
+def tie_pin_low(text, instance, pin):
+    """The netlist text with one pin of one instance tied to 0, for the fault cases."""
+    name = "\\" + instance + " " if re.search(r"[^\w]", instance) else instance
+    start = text.index(" " + name + " (")
+    end = text.index(");", start)
+    cell, count = re.subn(r"\.%s\([^()]*\)" % pin, ".%s(1'b0)" % pin, text[start:end])
+    if count != 1:
+        sys.exit(f"found {count} {pin} pins on {instance}")
+    return text[:start] + cell + text[end:]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--db", help="OpenROAD database to write the netlist from")

@@ -1,11 +1,10 @@
 #!/usr/bin/env python3
 import os
-import re
 import sys
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "../../checks"))
-from scan_shift import read_netlist, trace_chains
+from scan_shift import read_netlist, tie_pin_low, trace_chains
 
 CHAIN = 3
 
@@ -18,12 +17,5 @@ if problems or not members:
 flop = members[len(members) // 2]
 
 # SCD OF THE MIDDLE FLOP TIED LOW
-text = open(source).read()
-name = "\\" + flop + " " if re.search(r"[^\w]", flop) else flop
-start = text.index(" " + name + " (")
-end = text.index(");", start)
-instance, count = re.subn(r"\.SCD\([^()]*\)", ".SCD(1'b0)", text[start:end])
-if count != 1:
-    sys.exit(f"found {count} SCD pins on {flop}")
-open(target, "w").write(text[:start] + instance + text[end:])
+open(target, "w").write(tie_pin_low(open(source).read(), flop, "SCD"))
 print(f"chain {CHAIN}: SCD of {flop} (flop {len(members) // 2 + 1} of {len(members)}) tied to 0")
