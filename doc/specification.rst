@@ -24,8 +24,7 @@ Units
      - Function
    * - ``input_stage``
      - clk_core, free
-     - input registers for the phase word, valid and ``div_sync``, and an even and an odd copy of the samples, at
-       the west pins
+     - input registers for samples, phase word, valid and ``div_sync``, at the west pins
    * - ``edge_decoder``
      - clk_core, free
      - bubble correction, rising-edge search, timestamp less the active delay, trigger synchronizer and sweep control
@@ -191,13 +190,6 @@ overrange flag in bit 14 (sample at -8,192 or +8,191) and the sweep marker in bi
 *Write.* *W(n)* is written at edge n+1, two words per channel: pairs *2 w* and *2 w + 1*, which are banks 0 and 1
 when *w* is even and banks 2 and 3 when *w* is odd, at word address *w / 2*.
 
-The input stage holds the samples of each channel twice. The even copy loads only a valid word with an even *w*, the
-odd copy only one with an odd *w*, and banks 0 and 1 take their write data from the even copy, banks 2 and 3 from the
-odd one. The parity of the word captured at edge n is bit 0 of the write pointer plus the valid register, both
-taken before that edge and both on the core reset. That sum is the pointer that the write at edge n+1 uses, so the
-write data of a bank pair changes only ahead of a write to that pair. The sweep marker is not split, because the
-trigger sets it between words.
-
 *Clamp.* The window of a k-sample is *TAPS* consecutive samples from *s0 = floor(p) - (floor(TAPS / 2) - 1)*. The
 clamp is computed in the cycle before the read edge n+4 with *V*, the number of valid words captured up to edge n+2,
 modulo 512, and *F*, the same count saturating at 511:
@@ -296,10 +288,7 @@ sets ``STATUS.DIVIDER_RESTART``. Until the first pulse after power-up the divide
 control is IDLE, the pipeline holds no k-sample or line end, the packer queue is empty and ``tvalid`` is low. The
 clk_qtr gate also closes then, but only after a clk_qtr edge has cleared ``tvalid``. The trigger opens both gates in
 the cycle in which it is taken. The dividers, clk_half, the input stage, sweep control, the write path and the wake
-logic keep running, so the history keeps recording and the next sweep can reach back by the full delay. Each bank
-pair's write data changes only with the words written to that pair, so a write data net toggles at most once in two
-valid words. The testbench checks this through a probe bound to the macros (``tb/write_data_probe.sv``), in the same
-runs as the gate probe.
+logic keep running, so the history keeps recording and the next sweep can reach back by the full delay.
 
 The idle gate passes no clk_core edge after the edge at which the last of these conditions comes true. After a line,
 that is the clk_qtr edge that clears ``tvalid`` behind the line's last beat, and the clk_qtr gate passes no edge after

@@ -8,10 +8,8 @@ module history #(
 
     // write side
     input                     word_valid,
-    input      [55:0]         ch0_even_samples,   // copies loaded by word parity
-    input      [55:0]         ch0_odd_samples,
-    input      [55:0]         ch1_even_samples,
-    input      [55:0]         ch1_odd_samples,
+    input      [55:0]         ch0_samples,
+    input      [55:0]         ch1_samples,
     input                     word_mark,
     output     [8:0]          write_index,
 
@@ -63,39 +61,15 @@ function [15:0] entry;
     end
 endfunction
 
-function [31:0] low_pair;
-    input [55:0] samples;
-    input        mark;
-    begin
-        low_pair = {entry(samples[27:14], 1'b0), entry(samples[13:0], mark)};
-    end
-endfunction
+wire [31:0] ch0_low_pair;
+wire [31:0] ch0_high_pair;
+wire [31:0] ch1_low_pair;
+wire [31:0] ch1_high_pair;
 
-function [31:0] high_pair;
-    input [55:0] samples;
-    begin
-        high_pair = {entry(samples[55:42], 1'b0), entry(samples[41:28], 1'b0)};
-    end
-endfunction
-
-// Banks 0 and 1 take the even copy, banks 2 and 3 the odd one
-wire [31:0] ch0_even_low_pair;
-wire [31:0] ch0_even_high_pair;
-wire [31:0] ch0_odd_low_pair;
-wire [31:0] ch0_odd_high_pair;
-wire [31:0] ch1_even_low_pair;
-wire [31:0] ch1_even_high_pair;
-wire [31:0] ch1_odd_low_pair;
-wire [31:0] ch1_odd_high_pair;
-
-assign ch0_even_low_pair = low_pair(ch0_even_samples, word_mark);
-assign ch0_even_high_pair = high_pair(ch0_even_samples);
-assign ch0_odd_low_pair = low_pair(ch0_odd_samples, word_mark);
-assign ch0_odd_high_pair = high_pair(ch0_odd_samples);
-assign ch1_even_low_pair = low_pair(ch1_even_samples, word_mark);
-assign ch1_even_high_pair = high_pair(ch1_even_samples);
-assign ch1_odd_low_pair = low_pair(ch1_odd_samples, word_mark);
-assign ch1_odd_high_pair = high_pair(ch1_odd_samples);
+assign ch0_low_pair = {entry(ch0_samples[27:14], 1'b0), entry(ch0_samples[13:0], word_mark)};
+assign ch0_high_pair = {entry(ch0_samples[55:42], 1'b0), entry(ch0_samples[41:28], 1'b0)};
+assign ch1_low_pair = {entry(ch1_samples[27:14], 1'b0), entry(ch1_samples[13:0], word_mark)};
+assign ch1_high_pair = {entry(ch1_samples[55:42], 1'b0), entry(ch1_samples[41:28], 1'b0)};
 
 // Even words go to banks 0 and 1, odd words to banks 2 and 3
 wire [3:0] bank_write;
@@ -183,7 +157,7 @@ sram_256x32 u_ch0_bank0 (
     .write_clk     (clk_free),
     .write_enable  (bank_write[0]),
     .write_address (write_pointer[8:1]),
-    .write_data    (ch0_even_low_pair),
+    .write_data    (ch0_low_pair),
     .read_clk      (clk),
     .read_enable   (bank_read[0]),
     .read_address  (read_rows[7:0]),
@@ -194,7 +168,7 @@ sram_256x32 u_ch0_bank1 (
     .write_clk     (clk_free),
     .write_enable  (bank_write[1]),
     .write_address (write_pointer[8:1]),
-    .write_data    (ch0_even_high_pair),
+    .write_data    (ch0_high_pair),
     .read_clk      (clk),
     .read_enable   (bank_read[1]),
     .read_address  (read_rows[15:8]),
@@ -205,7 +179,7 @@ sram_256x32 u_ch0_bank2 (
     .write_clk     (clk_free),
     .write_enable  (bank_write[2]),
     .write_address (write_pointer[8:1]),
-    .write_data    (ch0_odd_low_pair),
+    .write_data    (ch0_low_pair),
     .read_clk      (clk),
     .read_enable   (bank_read[2]),
     .read_address  (read_rows[23:16]),
@@ -216,7 +190,7 @@ sram_256x32 u_ch0_bank3 (
     .write_clk     (clk_free),
     .write_enable  (bank_write[3]),
     .write_address (write_pointer[8:1]),
-    .write_data    (ch0_odd_high_pair),
+    .write_data    (ch0_high_pair),
     .read_clk      (clk),
     .read_enable   (bank_read[3]),
     .read_address  (read_rows[31:24]),
@@ -227,7 +201,7 @@ sram_256x32 u_ch1_bank0 (
     .write_clk     (clk_free),
     .write_enable  (bank_write[0]),
     .write_address (write_pointer[8:1]),
-    .write_data    (ch1_even_low_pair),
+    .write_data    (ch1_low_pair),
     .read_clk      (clk),
     .read_enable   (bank_read[0]),
     .read_address  (read_rows[7:0]),
@@ -238,7 +212,7 @@ sram_256x32 u_ch1_bank1 (
     .write_clk     (clk_free),
     .write_enable  (bank_write[1]),
     .write_address (write_pointer[8:1]),
-    .write_data    (ch1_even_high_pair),
+    .write_data    (ch1_high_pair),
     .read_clk      (clk),
     .read_enable   (bank_read[1]),
     .read_address  (read_rows[15:8]),
@@ -249,7 +223,7 @@ sram_256x32 u_ch1_bank2 (
     .write_clk     (clk_free),
     .write_enable  (bank_write[2]),
     .write_address (write_pointer[8:1]),
-    .write_data    (ch1_odd_low_pair),
+    .write_data    (ch1_low_pair),
     .read_clk      (clk),
     .read_enable   (bank_read[2]),
     .read_address  (read_rows[23:16]),
@@ -260,7 +234,7 @@ sram_256x32 u_ch1_bank3 (
     .write_clk     (clk_free),
     .write_enable  (bank_write[3]),
     .write_address (write_pointer[8:1]),
-    .write_data    (ch1_odd_high_pair),
+    .write_data    (ch1_high_pair),
     .read_clk      (clk),
     .read_enable   (bank_read[3]),
     .read_address  (read_rows[31:24]),

@@ -73,11 +73,8 @@ reset_sync u_axi_reset_sync (
 
 // INPUT STAGE
 wire         word_valid;
-wire [8:0]   write_index;
-wire [55:0]  ch0_even_samples;
-wire [55:0]  ch0_odd_samples;
-wire [55:0]  ch1_even_samples;
-wire [55:0]  ch1_odd_samples;
+wire [55:0]  ch0_samples;
+wire [55:0]  ch1_samples;
 wire [31:0]  phase;
 wire         div_sync_captured;
 
@@ -89,12 +86,9 @@ input_stage u_input_stage (
     .adc_ch1_data      (adc_ch1_data),
     .kclk_phase        (kclk_phase),
     .div_sync          (div_sync),
-    .write_odd         (write_index[0]),
     .word_valid        (word_valid),
-    .ch0_even_samples  (ch0_even_samples),
-    .ch0_odd_samples   (ch0_odd_samples),
-    .ch1_even_samples  (ch1_even_samples),
-    .ch1_odd_samples   (ch1_odd_samples),
+    .ch0_samples       (ch0_samples),
+    .ch1_samples       (ch1_samples),
     .phase             (phase),
     .div_sync_captured (div_sync_captured)
 );
@@ -178,6 +172,7 @@ axi_regs #(
 );
 
 // EDGE DECODER
+wire [8:0]  write_index;
 wire        edge_sample;
 wire        edge_seed;
 wire        edge_last;
@@ -295,29 +290,27 @@ wire                 history_busy;
 history #(
     .TAPS (TAPS)
 ) u_history (
-    .clk_free         (clk_free),
-    .clk              (clk_gated),
-    .rst_n            (core_rst_sync_n),
-    .word_valid       (word_valid),
-    .ch0_even_samples (ch0_even_samples),
-    .ch0_odd_samples  (ch0_odd_samples),
-    .ch1_even_samples (ch1_even_samples),
-    .ch1_odd_samples  (ch1_odd_samples),
-    .word_mark        (word_mark),
-    .write_index      (write_index),
-    .read_sample      (position_sample),
-    .read_last        (position_last),
-    .read_short       (position_short),
-    .read_position    (position),
-    .window_valid     (window_valid),
-    .window_tag       (window_tag),
-    .ch0_taps         (ch0_taps),
-    .ch1_taps         (ch1_taps),
-    .window_fraction  (window_fraction),
-    .clamp_event      (clamp_event),
-    .overrange_event  (overrange_event),
-    .marker_event     (marker_event),
-    .busy             (history_busy)
+    .clk_free        (clk_free),
+    .clk             (clk_gated),
+    .rst_n           (core_rst_sync_n),
+    .word_valid      (word_valid),
+    .ch0_samples     (ch0_samples),
+    .ch1_samples     (ch1_samples),
+    .word_mark       (word_mark),
+    .write_index     (write_index),
+    .read_sample     (position_sample),
+    .read_last       (position_last),
+    .read_short      (position_short),
+    .read_position   (position),
+    .window_valid    (window_valid),
+    .window_tag      (window_tag),
+    .ch0_taps        (ch0_taps),
+    .ch1_taps        (ch1_taps),
+    .window_fraction (window_fraction),
+    .clamp_event     (clamp_event),
+    .overrange_event (overrange_event),
+    .marker_event    (marker_event),
+    .busy            (history_busy)
 );
 
 // INTERPOLATORS

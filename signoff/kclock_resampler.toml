@@ -61,13 +61,12 @@ reason = "scan chains are stitched after global placement; the RTL ties scan_out
 [power]
 workload = "test=workload"
 
-# PROBES
+# GATE PROBE
 # The bench may not reach into the design, so a probe bound to the clock gate cells reports the idle and clk_qtr
-# gates' edges to it. A second probe, bound to the SRAM macros, fails a run in which a bank's write data changes
-# with a word of the other parity. This bench counts for the mutants and coverage, not at a release.
+# gates' edges to it. This bench counts for the mutants and coverage, not at a release.
 [[extra_bench]]
 top = "kclock_resampler_tb"
-files = ["tb/kclock_resampler_tb.sv", "tb/clock_gate_probe.sv", "tb/write_data_probe.sv"]
+files = ["tb/kclock_resampler_tb.sv", "tb/clock_gate_probe.sv"]
 plusargs = ["+test=idle_after_sweep", "+test=line_end", "+test=wake"]
 
 # COVERAGE
