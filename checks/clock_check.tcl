@@ -40,7 +40,6 @@ proc read_inputs {} {
 
     read_views
     read_db $::env(CLOCK_DB)
-    read_constraints
 
     sta::redirect_string_begin
     read_spef $::env(CLOCK_SPEF)
@@ -48,6 +47,17 @@ proc read_inputs {} {
     if {[regexp {ERROR|WARNING} $messages]} {
         puts $messages
         error "$::env(CLOCK_SPEF) does not match $::env(CLOCK_DB)"
+    }
+
+    # The functional SDC is read as sign-off reads it, after the parasitics and with its case analysis. The flow's
+    # own reading frees scan_mode and scan_en for repair, and with them free every clk_core arrival came out
+    # 0.405 ns later at ss on route-3's block.
+    sta::redirect_string_begin
+    read_sdc $::env(SDC_FILE)
+    set messages [sta::redirect_string_end]
+    if {[regexp {ERROR|WARNING} $messages]} {
+        puts $messages
+        error "$::env(SDC_FILE) names what the design lacks"
     }
 
     # Every net of the clock trees must carry extracted parasitics, so that no estimate enters the figures.

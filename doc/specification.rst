@@ -506,6 +506,34 @@ Three structures were judged on route-2's placement (runs/route-3.rst):
 The regional tree was kept. A shorter tree needs the clock pin nearer the middle of the die, or the gated registers
 drawn into a smaller area, which the interpolators, spread along the four macro columns, do not allow.
 
+ECO on the routed block
+-----------------------
+
+The router lengthens some clock nets beyond their estimate, and a few hold paths miss by tens of picoseconds once
+the block is extracted. A scripted ECO stage (``flow/eco.tcl``, between routing and the final report) mends both on
+the routed database, with the same extraction rules and the same one-corner sessions as sign-off.
+
+* Extraction of the routed block, in a session of its own, because extraction leaves the router's patches in a form
+  that the router then refuses.
+* Clock round at ss. A clock driver whose load pins exceed 0.45 ns of slew, or 0.21 ns at a register clock pin
+  (about 150 ps at tt), is sized up. A clkbuf_16 that is still too slow gets a twin on its input net, which takes
+  over the farther group of its loads, and a net with a single load gets a repeater halfway. These edits speed up
+  the sinks below them, so each changed driver then gets clkbuf_2 delay cells ahead of its input for the mean time
+  that its sinks gained, from placement estimates before and after the edits. Drivers are taken from the most sinks
+  to the fewest, and each counts the cells already placed above it.
+* Surveys. Six sessions, one per mode and corner (ss, tt, ff), list the endpoints within 0.05 ns of a hold miss
+  and the endpoints with less than 2 ns of setup slack. Several corners in one session would give a divided clock
+  the slow corner's latency up to its divider at the fast corner too, which read 1.6 ns of hold misses that sign-off
+  does not see.
+* Hold round. Each listed hold endpoint gets one delay cell right ahead of its pin, the smallest of five that covers
+  its worst deficit at every corner, provided that the cell's delay at ss leaves 0.1 ns of the endpoint's setup slack
+  in either mode.
+
+Each round removes the fill, legalizes only the new and changed cells, destroys the wires of the nets whose pins
+changed, routes them globally and in detail, and repairs antennas on the routed wires up to twice. Where the router
+stops on a pin without an access point (DRT-1231), the wires of that pin's net are destroyed and the router runs
+again. The surveys run again on the result and report.
+
 Power
 -----
 
@@ -524,6 +552,14 @@ grid's pitch and the plan's power, and sign-off's ir check, fed at the strap end
 RTL freeze
 ----------
 
-The RTL is frozen at commit c718fbc, the last change to ``rtl/``. The first two passes to GDS (runs/route-1.rst and
+The RTL is frozen at commit c718fbc. The first two passes to GDS (runs/route-1.rst and
 runs/route-2.rst) called for no change to it: their misses lie in the clock tree, the flow and the outline. From here
 on, an RTL change needs a reason from a report, a review finding or a failing test, and its commit names it.
+
+One change was tried after the freeze, in commit 273e63e, and taken out again in 190be46. The idle breakdown of
+route-3 charged about 4.5 mW of idle power to the buffers on the history's write data nets, which change with every
+valid word although each word is written to one bank pair only. The change gave the input stage an even and an odd
+copy of the samples, each loaded only by words of its parity. Its build to GDS saved 2.68 mW on those nets, but the
+placer moved the copies east along the macro rows, so the full-rate port nets became the long ones, and idle came to
+16.6% (11.256 of 67.825 mW by ``make idle-power``). The copies would have to be held at the west pins by a placement
+region, which was not tried.

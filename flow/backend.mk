@@ -1,4 +1,4 @@
-.PHONY: cts route finish gds
+.PHONY: cts route eco finish gds
 
 # CLOCK TREE
 # A clkbuf_16 drives 650 um of met3 in about 0.45 ns at ss, most of it its own delay and the wire's load. Regions of
@@ -59,10 +59,50 @@ route: cts
 	    $(COMMON_INPUTS) $(FLOW_DIR)/parasitics.tcl $(BUILD_DIR)/5_2_route.odb $(FLOW_DIR)/antenna.tcl -- \
 	    $(OPENROAD) $(FLOW_DIR)/antenna.tcl
 
+# ECO ON THE ROUTED BLOCK
+# The clock round sizes, twins and repeats clock drivers whose nets came out too slow, and puts back the arrival
+# time that their sinks gained. Six surveys, one per mode and corner, then list the endpoints under the hold margin
+# and the setup slack that a delay cell may take, and the hold round mends them. The last surveys report.
+export ECO_HOLD_MARGIN = 0.05
+export ECO_MAX_SLEW = 0.45
+export ECO_CLOCK_PIN_SLEW = 0.21
+export ECO_SETUP_LISTED = 2.0
+export ECO_SETUP_KEEP = 0.1
+ECO_VARIABLES = $(ROUTE_VARIABLES) TIELO_CELL_AND_PORT TYPICAL_LIB_FILES CTS_TRIM_STEP ECO_HOLD_MARGIN ECO_MAX_SLEW \
+	ECO_CLOCK_PIN_SLEW ECO_SETUP_LISTED ECO_SETUP_KEEP
+ECO_INPUTS = $(COMMON_INPUTS) $(SHIFT_SDC_FILE) $(FLOW_DIR)/parasitics.tcl $(FLOW_DIR)/eco.tcl
+ECO_SURVEYS = func_slow func_typical func_fast shift_slow shift_typical shift_fast
+ECO_SURVEY_OPENROAD = openroad -no_init -threads 1 -exit
+
+# The six sessions of a survey run side by side, one thread each.
+eco_survey = @for survey in $(ECO_SURVEYS); do \
+	    ( CORNERS=$${survey\#*_} $(STAGE) $(1)_$$survey $(BUILD_DIR)/$(1)_$$survey.endpoints "$(ECO_VARIABLES)" \
+	        $(ECO_INPUTS) $(BUILD_DIR)/$(1).odb $(BUILD_DIR)/$(1)_$${survey\#*_}.spef -- \
+	        env ECO_STEP=survey ECO_MODE=$${survey%_*} ECO_INPUT=$(1) $(ECO_SURVEY_OPENROAD) $(FLOW_DIR)/eco.tcl; \
+	        echo $$? > $(BUILD_DIR)/logs/$(1)_$$survey.status ) & \
+	done; wait; \
+	status=0; for survey in $(ECO_SURVEYS); do \
+	    test "$$(cat $(BUILD_DIR)/logs/$(1)_$$survey.status)" = 0 || status=1; \
+	    grep -h '^  \|^survey' $(BUILD_DIR)/logs/$(1)_$$survey.log | grep -v '^  pins\|^  register' || true; \
+	done; exit $$status
+
+eco: route
+	@CORNERS=slow $(STAGE) 5_3_antenna_parasitics $(BUILD_DIR)/5_3_antenna_slow.spef "$(ECO_VARIABLES)" \
+	    $(ECO_INPUTS) $(BUILD_DIR)/5_3_antenna.odb -- \
+	    env ECO_STEP=extract $(OPENROAD) $(FLOW_DIR)/eco.tcl
+	@CORNERS=slow $(STAGE) 5_4_1_eco_clock $(BUILD_DIR)/5_4_1_eco_clock.odb "$(ECO_VARIABLES)" \
+	    $(ECO_INPUTS) $(BUILD_DIR)/5_3_antenna.odb $(BUILD_DIR)/5_3_antenna_slow.spef -- \
+	    env ECO_STEP=clock $(OPENROAD) $(FLOW_DIR)/eco.tcl
+	$(call eco_survey,5_4_1_eco_clock)
+	@CORNERS=slow $(STAGE) 5_4_eco $(BUILD_DIR)/5_4_eco.odb "$(ECO_VARIABLES)" \
+	    $(ECO_INPUTS) $(BUILD_DIR)/5_4_1_eco_clock.odb $(foreach survey,$(ECO_SURVEYS),$(BUILD_DIR)/5_4_1_eco_clock_$(survey).endpoints) -- \
+	    env ECO_STEP=hold $(OPENROAD) $(FLOW_DIR)/eco.tcl
+	$(call eco_survey,5_4_eco)
+
 # FINISH
-finish: route
+finish: eco
 	@$(STAGE) 6_final $(BUILD_DIR)/6_final.odb "$(COMMON_VARIABLES)" \
-	    $(COMMON_INPUTS) $(BUILD_DIR)/5_3_antenna.odb $(FLOW_DIR)/finish.tcl -- $(OPENROAD) $(FLOW_DIR)/finish.tcl
+	    $(COMMON_INPUTS) $(BUILD_DIR)/5_4_eco.odb $(FLOW_DIR)/finish.tcl -- $(OPENROAD) $(FLOW_DIR)/finish.tcl
 	$(call clock_report,6_final,extracted)
 
 gds: finish

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-read_stage 5_3_antenna
+read_stage 5_4_eco
 
 # SUPPLIES
 # Decap and fill were placed ahead of detailed routing.

@@ -1,0 +1,902 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/parasitics.tcl
+set ::clock_tree_built 1
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+set tie_master [lindex $::env(TIELO_CELL_AND_PORT) 0]
+set start [clock seconds]
+
+# STEPS
+# The routed block is extracted first. The clock round then repairs clock slew. Surveys then time it in each mode at each corner, one
+# corner a session as sign-off does: with several corners loaded, a divided clock took the slow corner's latency
+# up to its divider at the fast one too, and the session read 1.6 ns of hold misses that sign-off did not see. The
+# hold round mends the misses that the surveys list, with delay cells chosen from their figures.
+set step $::env(ECO_STEP)
+switch $step {
+    clock {
+        set mode func
+        set input 5_3_antenna
+        set output 5_4_1_eco_clock
+    }
+    hold {
+        set mode func
+        set input 5_4_1_eco_clock
+        set output 5_4_eco
+    }
+    survey {
+        set mode $::env(ECO_MODE)
+        set input $::env(ECO_INPUT)
+    }
+    extract {
+        set input 5_3_antenna
+    }
+    default {
+        error "ECO_STEP is $step, not extract, clock, hold or survey"
+    }
+}
+
+# PARASITICS
+# Extraction as sign-off runs it, with the kit's nominal rules at the typical corner.
+proc write_parasitics {name corners} {
+    foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    foreach corner $corners {
+        set rules [dict get {slow max fast min typical nom} $corner]
+        extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+        write_spef $::env(BUILD_DIR)/${name}_$corner.spef
+    }
+}
+
+# MODE CONSTRAINTS
+# The parasitics are read ahead of the SDC, as sign-off reads them: at_mean_arrival picks each port budget's
+# reference pin from the timing that it finds, and without parasitics it picked one that put shift hold 50 ps
+# better than sign-off. The case analysis of the mode stands, so that repair sees what sign-off sees.
+proc read_mode {mode} {
+    set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
+    set file [dict get [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)] $mode]
+    sta::redirect_string_begin
+    read_sdc $file
+    set messages [sta::redirect_string_end]
+    puts $messages
+    if {[regexp {WARNING|ERROR} $messages]} {
+        error "$file names what the design lacks"
+    }
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    scale_wire_capacitance 1.15
+    set_layers
+}
+
+read_views
+read_db $::env(BUILD_DIR)/$input.odb
+set block [ord::get_db_block]
+if {[llength $::env(CORNERS)] != 1} {
+    error "an ECO session loads one corner, not $::env(CORNERS)"
+}
+set corner $::env(CORNERS)
+
+# Extraction leaves the router's patches in a form that the router then refuses (DRT-1010), so the routed block's
+# parasitics come from a session of their own.
+if {$step eq "extract"} {
+    write_parasitics $input $corner
+    exit
+}
+read_spef -corner $corner $::env(BUILD_DIR)/${input}_$corner.spef
+read_mode $mode
+
+# FIGURES
+# Register clock pins are those that sign-off's clock slew check counts. The SRAMs' clock pins are held to the
+# design-wide limit only.
+proc register_clock_pins {} {
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc report_figures {name} {
+    global mode
+    set file [open $::env(BUILD_DIR)/reports/$name.txt w]
+    set lines [list "$name, $mode mode, [join $::env(CORNERS) { and }] corners"]
+    foreach corner $::env(CORNERS) {
+        set scene [sta::find_scene $corner]
+        lappend lines [format "  %-5s setup %8.3f ns (tns %8.3f)   hold %8.3f ns (tns %8.3f)" $corner \
+            [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+            [expr {[sta::worst_slack_scene $scene min] * 1e9}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+    }
+
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    set text [sta::redirect_string_end]
+    set counts {max_slew 0 max_capacitance 0 max_fanout 0}
+    set check ""
+    foreach line [split $text \n] {
+        if {[regexp {^max (slew|capacitance|fanout)} $line match kind]} {
+            set check max_$kind
+        } elseif {$check ne "" && [string match *VIOLATED* $line]} {
+            dict incr counts $check
+        }
+    }
+    lappend lines "  pins over their limit: slew [dict get $counts max_slew], capacitance\
+        [dict get $counts max_capacitance], fanout [dict get $counts max_fanout]"
+
+    set worst 0.0
+    set over 0
+    set pins [register_clock_pins]
+    foreach pin $pins {
+        set slew [get_property $pin slew_max]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > $::env(ECO_CLOCK_PIN_SLEW)} {
+            incr over
+        }
+    }
+    lappend lines [format "  register clock pins: worst slew %.3f ns, %d of %d over %.3f ns" $worst $over \
+        [llength $pins] $::env(ECO_CLOCK_PIN_SLEW)]
+    foreach line $lines {
+        puts $line
+        puts $file $line
+    }
+    puts $file ""
+    puts $file $text
+    close $file
+}
+
+# SURVEY
+# Endpoints within the hold margin, and endpoints with less than ECO_SETUP_LISTED ns of setup slack, go to a list
+# that the hold round reads.
+if {$step eq "survey"} {
+    set name ${input}_${mode}_$corner
+    report_figures $name
+    sta::redirect_file_begin $reports/${name}_paths.txt
+    report_checks -path_delay max -group_path_count 3 -digits 3
+    report_checks -path_delay min -group_path_count 3 -digits 3
+    sta::redirect_file_end
+
+    set file [open $::env(BUILD_DIR)/$name.endpoints w]
+    set counts {hold 0 setup 0}
+    foreach {kind side limit} [list hold min $::env(ECO_HOLD_MARGIN) setup max $::env(ECO_SETUP_LISTED)] {
+        foreach path_end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
+                              -slack_max $limit] {
+            puts $file [format "%s %s %.4f" $kind [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e9}]]
+            dict incr counts $kind
+        }
+    }
+    close $file
+    puts "survey $name: [dict get $counts hold] endpoints under the hold margin,\
+        [dict get $counts setup] under $::env(ECO_SETUP_LISTED) ns of setup slack"
+    exit
+}
+report_figures ${output}_before
+
+# CLOCK NET SLEW
+# The routed trunks and leaf nets came out longer than the tree was built for. A driver below the largest size of
+# its family is sized up. A clkbuf_16 that is still too slow gets a twin on the same input net, which takes over
+# part of the loads, so that no sink gets another level of the tree. The twin goes halfway to its loads where the
+# input net has a driver of the largest size, and beside its original elsewhere: halfway moves wire onto the input
+# net, and where a clkbuf_2 trim cell drove it, its slew rose to 1.21 ns. The targets lie under the SDC's 0.5 ns
+# and, for register clock pins, under 150 ps at tt, where route-2's slews were 1.51 to 1.61 times faster than at
+# ss.
+proc clock_pin_limit {iterm} {
+    set limit $::env(ECO_MAX_SLEW)
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![[[$iterm getInst] getMaster] isBlock]} {
+        set limit [expr {min($limit, $::env(ECO_CLOCK_PIN_SLEW))}]
+    }
+    return $limit
+}
+
+# The clock nets are found back from the register clock pins through the drivers' clock path inputs, since the
+# nets of cells that were inserted after the tree are not marked as clock nets.
+proc clock_nets {} {
+    set nets {}
+    set queue [lmap pin [all_registers -clock_pins] {sta::sta_to_db_pin $pin}]
+    while {[llength $queue]} {
+        set queue [lassign $queue iterm]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [dict exists $nets [$net getName]]} continue
+        dict set nets [$net getName] $net
+        foreach other [$net getITerms] {
+            if {![$other isOutputSignal]} continue
+            foreach name {A A0 A1 CLK} {
+                set input [[$other getInst] findITerm $name]
+                if {$input ne "NULL"} {
+                    lappend queue $input
+                }
+            }
+        }
+    }
+    return [dict values $nets]
+}
+
+proc slow_clock_nets {} {
+    set found {}
+    foreach net [clock_nets] {
+        set driver NULL
+        set slow 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                continue
+            }
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {[get_property $pin slew_max] > [clock_pin_limit $iterm]} {
+                set slow 1
+            }
+        }
+        if {$slow && $driver ne "NULL"} {
+            lappend found $net $driver
+        }
+    }
+    return $found
+}
+
+proc larger_master {master} {
+    if {![regexp {^(.*_)(\d+)$} [$master getName] match family size]} {
+        return NULL
+    }
+    set best NULL
+    foreach lib [[ord::get_db] getLibs] {
+        foreach other [$lib getMasters] {
+            if {![regexp "^[string map {. \\.} $family](\\d+)\$" [$other getName] match other_size]} continue
+            if {$other_size <= $size || [$other getMTermCount] != [$master getMTermCount]} continue
+            if {[get_property [lindex [get_lib_cells */[$other getName]] 0] dont_use]} continue
+            if {$best eq "NULL" || $other_size < $best_size} {
+                set best $other
+                set best_size $other_size
+            }
+        }
+    }
+    return $best
+}
+
+# Half-perimeter of a group of loads together with a point, in database units
+proc span {group x y} {
+    set low_x $x
+    set high_x $x
+    set low_y $y
+    set high_y $y
+    foreach load $group {
+        lassign $load iterm load_x load_y
+        set low_x [expr {min($low_x, $load_x)}]
+        set high_x [expr {max($high_x, $load_x)}]
+        set low_y [expr {min($low_y, $load_y)}]
+        set high_y [expr {max($high_y, $load_y)}]
+    }
+    return [expr {$high_x - $low_x + $high_y - $low_y}]
+}
+
+# The loads are cut in two along x or y where the larger of the two groups' spans from the driver is least. The
+# group whose middle lies farther from the driver goes to the twin, returned with that middle.
+proc split_loads {net driver} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] < 2} {
+        return {}
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set best_cost 1e30
+    foreach axis {1 2} {
+        set sorted [lsort -integer -index $axis $loads]
+        for {set cut 1} {$cut < [llength $sorted]} {incr cut} {
+            set first [lrange $sorted 0 [expr {$cut - 1}]]
+            set second [lrange $sorted $cut end]
+            set cost [expr {max([span $first $driver_x $driver_y], [span $second $driver_x $driver_y])}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set groups [list $first $second]
+            }
+        }
+    }
+
+    set far {}
+    set far_distance -1
+    foreach group $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $group {
+            set sum_x [expr {$sum_x + [lindex $load 1]}]
+            set sum_y [expr {$sum_y + [lindex $load 2]}]
+        }
+        set middle_x [expr {$sum_x / [llength $group]}]
+        set middle_y [expr {$sum_y / [llength $group]}]
+        set distance [expr {abs($middle_x - $driver_x) + abs($middle_y - $driver_y)}]
+        if {$distance > $far_distance} {
+            set far_distance $distance
+            set far [list $group $middle_x $middle_y]
+        }
+    }
+    return $far
+}
+
+# Whether the net into a cell has a driver of the largest size of its family
+proc strong_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                return [expr {[larger_master [[$other getInst] getMaster]] eq "NULL"}]
+            }
+        }
+    }
+    return 0
+}
+
+proc repair_clock_slew {slow_nets} {
+    global twins
+    set block [ord::get_db_block]
+    set sized 0
+    set split 0
+    set left {}
+    foreach {net driver} $slow_nets {
+        set inst [$driver getInst]
+        set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+        if {[sta::is_clock_src $pin]} {
+            lappend left [$net getName]
+            continue
+        }
+        set larger [larger_master [$inst getMaster]]
+        if {$larger ne "NULL"} {
+            puts "clock slew: [$inst getName] [[$inst getMaster] getName] -> [$larger getName]"
+            replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[$larger getName]] 0]
+            lappend ::clock_changed [$inst getName]
+            incr sized
+            continue
+        }
+        set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+        if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+            lappend left [$net getName]
+            continue
+        }
+        # A net with a single load gets a repeater of the driver's size halfway along.
+        set loads [expr {[$net getITermCount] - 1}]
+        if {$loads == 1} {
+            foreach iterm [$net getITerms] {
+                if {$iterm ne $driver} {
+                    set load $iterm
+                }
+            }
+            lassign [$driver getAvgXY] found driver_x driver_y
+            lassign [$load getAvgXY] found load_x load_y
+            set name eco_clock_repeater_$twins
+            incr twins
+            set repeater [odb::dbInst_create $block [$inst getMaster] $name]
+            set repeater_net [odb::dbNet_create $block ${name}_net]
+            $repeater_net setSigType CLOCK
+            foreach iterm [$repeater getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    $iterm connect $repeater_net
+                } elseif {[$iterm isInputSignal]} {
+                    $iterm connect $net
+                }
+            }
+            $load disconnect
+            $load connect $repeater_net
+            $repeater setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
+            $repeater setPlacementStatus PLACED
+            lappend ::clock_changed [$inst getName]
+            puts "clock slew: $name repeats [$net getName] halfway to [[$load getInst] getName]"
+            incr split
+            continue
+        }
+        lassign [split_loads $net $driver] group middle_x middle_y
+        if {![llength $group]} {
+            lappend left [$net getName]
+            continue
+        }
+        # The net is named apart from the cell, since the SPEF reader takes NAME:N for a pin of a cell NAME.
+        set name eco_clock_twin_$twins
+        incr twins
+        set twin [odb::dbInst_create $block [$inst getMaster] $name]
+        set twin_net [odb::dbNet_create $block ${name}_net]
+        $twin_net setSigType CLOCK
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $twin_net setNonDefaultRule [$net getNonDefaultRule]
+        }
+        foreach iterm [$inst getITerms] {
+            set twin_iterm [$twin findITerm [[$iterm getMTerm] getName]]
+            if {[$iterm isOutputSignal]} {
+                $twin_iterm connect $twin_net
+            } elseif {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+                $twin_iterm connect [$iterm getNet]
+            }
+        }
+        foreach load $group {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $twin_net
+        }
+        set location [list [[$inst getBBox] xMax] [[$inst getBBox] yMin]]
+        if {[strong_input $inst]} {
+            lassign [$driver getAvgXY] found driver_x driver_y
+            set location [list [expr {int(($driver_x + $middle_x) / 2)}] [expr {int(($driver_y + $middle_y) / 2)}]]
+        }
+        $twin setLocation {*}$location
+        $twin setPlacementStatus PLACED
+        lappend ::clock_changed [$inst getName] $name
+        puts "clock slew: $name, a twin of [$inst getName], takes [llength $group] of the loads of [$net getName]"
+        incr split
+    }
+    puts "clock slew: $sized drivers sized up, $split nets split"
+    if {[llength $left]} {
+        puts "clock slew: no repair for [join $left {, }]"
+    }
+    return [expr {$sized + $split}]
+}
+
+# CLOCK ARRIVALS
+# Sizing, twins and repeaters speed up the sinks below them. On route-3's block twins alone took clk_core's skew at
+# ss from 0.533 to 0.846 ns, and delay cells that put back each driver's whole gain overshot by up to 0.2 ns. A
+# changed driver therefore gets clkbuf_2 delay cells ahead of its input only where its sinks would fall below the
+# earliest sink of their clock as extracted before the round. The gain of each sink comes from placement estimates
+# before and after the edits, and is taken off its extracted arrival.
+proc clock_sinks {} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict set arrivals [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [get_property $pin arrival_max_rise]
+    }
+    return $arrivals
+}
+
+# The earliest and latest sink of each clock. clk_core's registers exclude those of the divided clocks.
+proc clock_windows {arrivals} {
+    set owner {}
+    foreach clock {clk_core clk_half clk_qtr} {
+        foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+            set iterm [sta::sta_to_db_pin $pin]
+            dict set owner [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $clock
+        }
+    }
+    set windows {}
+    dict for {sink clock} $owner {
+        if {![dict exists $arrivals $sink]} continue
+        set value [dict get $arrivals $sink]
+        if {![dict exists $windows $clock]} {
+            dict set windows $clock [list $value $value]
+        }
+        lassign [dict get $windows $clock] low high
+        dict set windows $clock [list [expr {min($low, $value)}] [expr {max($high, $value)}]]
+    }
+    return [list $owner $windows]
+}
+
+proc downstream_sinks {inst} {
+    set sinks {}
+    set queue [list $inst]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        set output [$current getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                lappend sinks [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            } elseif {![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+                lappend queue [$iterm getInst]
+            }
+        }
+    }
+    return $sinks
+}
+
+# Drivers go from the most sinks to the fewest, and each counts the cells already placed above its sinks.
+proc restore_arrivals {extracted before owner windows} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set step $::env(CTS_TRIM_STEP)
+    set after [clock_sinks]
+    set drivers {}
+    foreach name [lsort -unique $::clock_changed] {
+        set inst [$block findInst $name]
+        set sinks {}
+        foreach sink [downstream_sinks $inst] {
+            if {[dict exists $extracted $sink] && [dict exists $before $sink] && [dict exists $after $sink] \
+                    && [dict exists $owner $sink]} {
+                lappend sinks $sink
+            }
+        }
+        if {[llength $sinks] && [$inst findITerm A] ne "NULL"} {
+            lappend drivers [list $name [llength $sinks] $sinks]
+        }
+    }
+    set restored {}
+    set added 0
+    foreach driver [lsort -integer -decreasing -index 1 $drivers] {
+        lassign $driver name count sinks
+        lassign [dict get $windows [dict get $owner [lindex $sinks 0]]] earliest latest
+        set low 1e9
+        set high -1e9
+        foreach sink $sinks {
+            set already [expr {[dict exists $restored $sink] ? [dict get $restored $sink] : 0.0}]
+            set value [expr {[dict get $extracted $sink] - [dict get $before $sink] + [dict get $after $sink] + $already}]
+            set low [expr {min($low, $value)}]
+            set high [expr {max($high, $value)}]
+        }
+        set cells 0
+        if {$low < $earliest} {
+            set cells [expr {int(ceil(($earliest - $low) / $step))}]
+            while {$cells > 0 && $high + $cells * $step > $latest} {
+                incr cells -1
+            }
+        }
+        puts [format "clock arrivals: %s, %d sinks from %.3f to %.3f ns against %.3f to %.3f, %d delay cells" \
+            $name $count $low $high $earliest $latest $cells]
+        foreach sink $sinks {
+            dict set restored $sink [expr {([dict exists $restored $sink] ? [dict get $restored $sink] : 0.0) \
+                + $cells * $step}]
+        }
+        lassign [[$block findInst $name] getLocation] x y
+        for {set index 0} {$index < $cells} {incr index} {
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [list $name/A] \
+                -buffer_name eco_clock_trim_$added -net_name eco_clock_trim_net_$added \
+                -location [list [expr {double($x) / $dbu - 4}] [expr {double($y) / $dbu}]]
+            incr added
+        }
+    }
+    puts "clock arrivals: $added delay cells added"
+}
+
+# CLK_CORE AGAINST THE DIVIDED CLOCKS
+# The tree stage reads the constraints with scan_mode free, so that repair sees the scan paths, and OpenSTA then
+# times clk_core through the root mux 0.405 ns later at ss than with the functional mode's case analysis, while the
+# divided clocks keep their latency. The tree balanced the divided branches to that later clk_core, so sign-off saw
+# the crossings 0.4 ns apart. The free and gated branches get clkbuf_2 delay cells ahead of their gates for the
+# difference, measured here at the gated branch's gate.
+proc root_offset {} {
+    set pin [get_pins u_clock_control.u_gate_core.u_cell/CLK]
+    set held [get_property $pin arrival_max_rise]
+    unset_case_analysis [get_ports scan_mode]
+    set free [get_property $pin arrival_max_rise]
+    set_case_analysis 0 [get_ports scan_mode]
+    puts [format "clk_core at the gated branch's gate: %.3f ns with scan_mode held, %.3f ns with it free" $held $free]
+    return [expr {$free - $held}]
+}
+
+proc delay_core_branches {offset} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells [expr {int($offset / $::env(CTS_TRIM_STEP) + 0.5)}]
+    foreach gate {u_gate_core u_gate_free} {
+        set name u_clock_control.$gate.u_cell
+        lassign [[$block findInst $name] getLocation] x y
+        for {set index 0} {$index < $cells} {incr index} {
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [list $name/CLK] \
+                -buffer_name eco_clock_root_${gate}_$index -net_name eco_clock_root_${gate}_net_$index \
+                -location [list [expr {double($x) / $dbu - 4}] [expr {double($y) / $dbu}]]
+        }
+    }
+    puts [format "clk_core branches: %d delay cells ahead of each of the two gates for %.3f ns" $cells $offset]
+}
+
+# HOLD
+# Each endpoint under the hold margin in any survey gets one delay cell right ahead of the pin: the smallest that
+# covers its worst deficit at every corner, as long as the cell's delay at ss leaves ECO_SETUP_KEEP ns of the
+# endpoint's setup slack in either mode. Delays are the kit's Liberty figures at 0.1 ns input slew into 5 fF.
+set delay_cells {
+    sky130_fd_sc_hd__dlymetal6s2s_1 0.208 0.129 0.089
+    sky130_fd_sc_hd__dlymetal6s4s_1 0.354 0.208 0.140
+    sky130_fd_sc_hd__dlymetal6s6s_1 0.484 0.276 0.184
+    sky130_fd_sc_hd__clkdlybuf4s50_1 0.833 0.502 0.340
+    sky130_fd_sc_hd__dlygate4sd3_1 1.085 0.569 0.396
+}
+
+proc read_surveys {} {
+    set needed {}
+    set setup {}
+    foreach mode {func shift} {
+        foreach corner {slow typical fast} {
+            set file [open $::env(BUILD_DIR)/5_4_1_eco_clock_${mode}_$corner.endpoints]
+            foreach line [split [string trim [read $file]] \n] {
+                if {$line eq ""} continue
+                lassign $line kind pin slack
+                if {$kind eq "hold"} {
+                    set deficit [expr {$::env(ECO_HOLD_MARGIN) - $slack}]
+                    set key $pin,$corner
+                    if {![dict exists $needed $key] || [dict get $needed $key] < $deficit} {
+                        dict set needed $key $deficit
+                    }
+                } elseif {$corner eq "slow" && (![dict exists $setup $pin] || [dict get $setup $pin] > $slack)} {
+                    dict set setup $pin $slack
+                }
+            }
+            close $file
+        }
+    }
+    return [list $needed $setup]
+}
+
+proc repair_hold {} {
+    global delay_cells
+    lassign [read_surveys] needed setup
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pins [lsort -unique [lmap key [dict keys $needed] {lindex [split $key ,] 0}]]
+    set added 0
+    set left 0
+    foreach name $pins {
+        set slack [expr {[dict exists $setup $name] ? [dict get $setup $name] : $::env(ECO_SETUP_LISTED)}]
+        set chosen ""
+        set usable ""
+        foreach {cell slow typical fast} $delay_cells {
+            if {$slow > $slack - $::env(ECO_SETUP_KEEP)} break
+            set usable $cell
+            set covers 1
+            foreach corner {slow typical fast} {
+                if {[dict exists $needed $name,$corner] && [set $corner] < [dict get $needed $name,$corner]} {
+                    set covers 0
+                }
+            }
+            if {$covers} {
+                set chosen $cell
+                break
+            }
+        }
+        set deficits [lmap corner {slow typical fast} {
+            expr {[dict exists $needed $name,$corner] ? [format %.3f [dict get $needed $name,$corner]] : "-"}
+        }]
+        if {$chosen eq ""} {
+            puts "hold: $name needs $deficits ns at ss, tt and ff with $slack ns of setup slack, and is left"
+            incr left
+            set chosen $usable
+        }
+        if {![string match */* $name]} {
+            puts "hold: port $name is left"
+            incr left
+            continue
+        }
+        if {$chosen eq ""} continue
+        set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        insert_buffer -buffer_cell $chosen -load_pins [list $pin] \
+            -buffer_name eco_hold_$added -net_name eco_hold_net_$added \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        puts "hold: $name needs $deficits ns at ss, tt and ff, $chosen added"
+        incr added
+    }
+    puts "hold: $added delay cells added, $left endpoints not covered"
+}
+
+# SNAPSHOT
+# A cell is moved when it is new or its master or place changed. A net is routed again when one of its cells is
+# new, moved, resized or removed, or when a pin joined or left it.
+proc instance_signature {inst} {
+    set signature [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL"} {
+            lappend signature ""
+        } else {
+            lappend signature [[$iterm getNet] getName]
+        }
+    }
+    return $signature
+}
+
+proc take_snapshot {} {
+    set snapshot {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set snapshot [$inst getName] [instance_signature $inst]
+    }
+    return $snapshot
+}
+
+proc changed_instances {snapshot {placement_only 0}} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $snapshot $name]} {
+            lappend changed $inst
+            continue
+        }
+        set before [dict get $snapshot $name]
+        set after [instance_signature $inst]
+        if {$placement_only} {
+            set before [lrange $before 0 3]
+            set after [lrange $after 0 3]
+        }
+        if {$before ne $after} {
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+
+proc touched_nets {snapshot} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach inst [changed_instances $snapshot] {
+        set after [instance_signature $inst]
+        if {![dict exists $snapshot [$inst getName]]} {
+            set names [concat $names [lrange $after 4 end]]
+            continue
+        }
+        set before [dict get $snapshot [$inst getName]]
+        if {[lrange $before 0 3] ne [lrange $after 0 3]} {
+            set names [concat $names [lrange $before 4 end] [lrange $after 4 end]]
+            continue
+        }
+        foreach old [lrange $before 4 end] new [lrange $after 4 end] {
+            if {$old ne $new} {
+                lappend names $old $new
+            }
+        }
+    }
+    dict for {name signature} $snapshot {
+        if {[$block findInst $name] eq "NULL"} {
+            set names [concat $names [lrange $signature 4 end]]
+        }
+    }
+    set nets {}
+    foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$name ne "" && $net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# LEGALIZATION
+# Every other placed cell is locked for the legalizer and placed again after it. Fixed cells and the tree's firm
+# cells keep their status, and the twins become firm like the rest of the tree.
+proc legalize {snapshot} {
+    global tie_master
+    set moving [changed_instances $snapshot 1]
+    set status {}
+    foreach inst $moving {
+        dict set status [$inst getName] [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
+    }
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $status [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -masters $tie_master -left 1 -right 1
+    detailed_placement
+    set_placement_padding -masters $tie_master -left 0 -right 0
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $moving {
+        if {[dict get $status [$inst getName]] eq "FIRM" || [string match eco_clock_* [$inst getName]]} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+    puts "legalized [llength $moving] new or changed cells"
+}
+
+proc remove_fill {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match FILLER_* [$inst getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+}
+
+proc place_fill {} {
+    filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+        sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+    global_connect
+    check_placement -verbose
+}
+
+# The router can stop on a pin that has no access point (DRT-1231), on a net that the round did not touch. That
+# net's wires are destroyed and the router runs again, up to three times.
+proc route_changes {name} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route -output_drc $::env(BUILD_DIR)/reports/${name}_drc.rpt -droute_end_iter 64 -verbose 1
+        } message]
+        set text [utl::teeStringEnd]
+        if {!$failed} break
+        if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text match pin]} {
+            error "detailed_route after $name: $message"
+        }
+        lassign [split $pin /] inst_name pin_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "detailed_route after $name stopped on $pin, which is not in the block"
+        }
+        set net [[$inst findITerm $pin_name] getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "detailed route stopped on $pin without an access point, wires of [$net getName] destroyed"
+    }
+    set markers [open $::env(BUILD_DIR)/reports/${name}_drc.rpt]
+    set violations [regexp -all {violation type} [read $markers]]
+    close $markers
+    puts "detailed route violations after $name: $violations"
+    return $violations
+}
+
+proc count_antennas {name} {
+    sta::redirect_string_begin
+    set count [check_antennas -report_file $::env(BUILD_DIR)/reports/${name}_antenna.txt]
+    puts [sta::redirect_string_end]
+    puts "antenna violations after $name: $count"
+    return $count
+}
+
+# ECO ROUND
+set twins 0
+set clock_changed {}
+remove_fill
+set snapshot [take_snapshot]
+
+# On the routed block a full global route takes the wires as they are and ends in seconds. The incremental routes
+# of the edits start from it.
+global_route
+
+# The clock round takes its slews and arrivals from the extracted parasitics before any edit, since a net that gets
+# a diode loses them, and the gains that it puts back from placement estimates before and after its edits. A second
+# incremental global route in one session left wires that the router then refused (DRT-1010).
+if {$step eq "clock"} {
+    set slow_nets [slow_clock_nets]
+    set extracted [clock_sinks]
+    lassign [clock_windows $extracted] owner windows
+    set root_offset [root_offset]
+}
+global_route -start_incremental
+
+# The routed wires are checked as they stand, which takes any net that broke the antenna rule before the round.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+if {$step eq "clock"} {
+    estimate_parasitics -placement
+    set arrivals [clock_sinks]
+    repair_clock_slew $slow_nets
+    estimate_parasitics -placement
+    restore_arrivals $extracted $arrivals $owner $windows
+    delay_core_branches $root_offset
+} else {
+    repair_hold
+}
+
+legalize $snapshot
+set nets [touched_nets $snapshot]
+foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "ECO $step: [llength [changed_instances $snapshot]] cells new or changed, [llength $nets] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
+place_fill
+set violations [route_changes $output]
+
+# ANTENNAS
+# A rerouted net can break the rule again, and each repair needs the router once more, with the fill out of the
+# way. Diodes inserted on the global routes of the changed nets, ahead of the router, came to 64 for 44 nets and
+# left a new clock buffer's output without an access point (DRT-1231).
+set antennas [count_antennas $output]
+for {set round 0} {$round < 2 && $antennas > 0} {incr round} {
+    remove_fill
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+    check_placement -verbose
+    place_fill
+    set violations [route_changes $output]
+    set antennas [count_antennas $output]
+}
+
+write_stage $output
+puts "ECO $step: [expr {[clock seconds] - $start}] s to the write"
+
+# FIGURES AFTER THE ROUND
+# Extraction drops the router's patches, so it follows the write. The survey sessions read the block afresh.
+write_parasitics $output {slow fast typical}
+read_spef -corner $corner $::env(BUILD_DIR)/${output}_$corner.spef
+report_figures ${output}_after
+puts "ECO $step: [expr {[clock seconds] - $start}] s in all"
