@@ -518,9 +518,19 @@ the routed database, with the same extraction rules and the same one-corner sess
 * Clock round at ss. A clock driver whose load pins exceed 0.45 ns of slew, or 0.21 ns at a register clock pin
   (about 150 ps at tt), is sized up. A clkbuf_16 that is still too slow gets a twin on its input net, which takes
   over the farther group of its loads, and a net with a single load gets a repeater halfway. These edits speed up
-  the sinks below them, so each changed driver then gets clkbuf_2 delay cells ahead of its input for the mean time
-  that its sinks gained, from placement estimates before and after the edits. Drivers are taken from the most sinks
-  to the fewest, and each counts the cells already placed above it.
+  the sinks below them. Where a changed driver's sinks would fall below their clock's earliest sink, it gets
+  clkbuf_2 delay cells ahead of its input, enough to lift them to it without passing the latest sink. Each sink's
+  gain is taken from placement estimates before and after the edits and subtracted from its extracted arrival. Drivers are taken from the most sinks to the
+  fewest, and each counts the cells already placed above it. Putting back each driver's whole gain instead
+  overshot by up to 0.2 ns and left clk_core's skew at 0.610 ns on route-3's block.
+* Root offset. The tree stage reads the constraints with ``scan_mode`` free, so that repair sees the scan paths,
+  and OpenSTA then times clk_core through the root mux 0.405 ns later at ss than with the functional case analysis
+  (0.80 against 0.40 ns at the mux output), while the divided clocks keep their latency. The tree therefore
+  balanced the clk_half and clk_qtr branches against a clk_core 0.4 ns later than sign-off sees, and the crossings
+  came out 0.937 and 0.709 ns apart. The clock round measures the offset at the gated branch's gate and puts one
+  chain of clkbuf_2 cells for it ahead of both the free and the gated branch (two cells for 0.406 ns, since a cell
+  takes about 0.2 ns there). A chain ahead of each gate gave the two branches 0.64 and 0.57 ns for three cells, and
+  clk_core's skew rose by the difference.
 * Surveys. Six sessions, one per mode and corner (ss, tt, ff), list the endpoints within 0.05 ns of a hold miss
   and the endpoints with less than 2 ns of setup slack. Several corners in one session would give a divided clock
   the slow corner's latency up to its divider at the fast corner too, which read 1.6 ns of hold misses that sign-off

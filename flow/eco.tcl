@@ -561,20 +561,60 @@ proc root_offset {} {
     return [expr {$free - $held}]
 }
 
+# The pin on the root mux's net from which the chain to a gate's clock pin starts, past the tree stage's balance
+# cells
+proc root_load {iterm} {
+    while {1} {
+        set driver NULL
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            error "no driver on the clock path to [[$iterm getInst] getName]"
+        }
+        if {[$driver getName] eq "u_clock_control.u_root_mux.u_cell"} {
+            return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        set iterm [$driver findITerm A]
+        if {$iterm eq "NULL"} {
+            error "[$driver getName] on the clock path to a gate is no buffer"
+        }
+    }
+}
+
+# One chain feeds both gates, so that the two branches gain the same delay: a chain ahead of each gate gave them
+# 0.64 and 0.57 ns for three cells on route-3's block, and clk_core's skew rose by the difference. The cells take
+# about 0.2 ns each at a gate's clock pin, so the count is rounded down.
 proc delay_core_branches {offset} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set cells [expr {int($offset / $::env(CTS_TRIM_STEP) + 0.5)}]
+    set cells [expr {int($offset / $::env(CTS_TRIM_STEP))}]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
     foreach gate {u_gate_core u_gate_free} {
         set name u_clock_control.$gate.u_cell
+        lappend pins [root_load [[$block findInst $name] findITerm CLK]]
         lassign [[$block findInst $name] getLocation] x y
-        for {set index 0} {$index < $cells} {incr index} {
-            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [list $name/CLK] \
-                -buffer_name eco_clock_root_${gate}_$index -net_name eco_clock_root_${gate}_net_$index \
-                -location [list [expr {double($x) / $dbu - 4}] [expr {double($y) / $dbu}]]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [expr {$sum_x / 2.0 / $dbu}] [expr {$sum_y / 2.0 / $dbu}]]
+    for {set index 0} {$index < $cells} {incr index} {
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins $pins \
+            -buffer_name eco_clock_root_$index -net_name eco_clock_root_net_$index -location $location
+        lassign [split [lindex $pins 0] /] inst_name pin_name
+        set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set pins [list [[$other getInst] getName]/A]
+            }
         }
     }
-    puts [format "clk_core branches: %d delay cells ahead of each of the two gates for %.3f ns" $cells $offset]
+    puts [format "clk_core branches: %d delay cells ahead of the free and gated branches' gates for %.3f ns" \
+        $cells $offset]
 }
 
 # HOLD
