@@ -1,15 +1,15 @@
 name,figure,value
 kclock_resampler,bench_ksamples_per_cycle,1
-kclock_resampler,cell_area_um2,437601
-kclock_resampler,core_area_um2,4.19833e+06
-kclock_resampler,die_area_um2,4.58513e+06
+kclock_resampler,cell_area_um2,443102
+kclock_resampler,core_area_um2,4.46051e+06
+kclock_resampler,die_area_um2,4.73039e+06
 kclock_resampler,excepted_endpoints,12
 kclock_resampler,exceptions,7
-kclock_resampler,hold_slack_ns,-0.03598
+kclock_resampler,hold_slack_ns,0.04169
 kclock_resampler,max_delays_ns,6.5
 kclock_resampler,period_ns,12.5
-kclock_resampler,power_mw,126.948
-kclock_resampler,setup_slack_ns,0.592356
+kclock_resampler,power_mw,128.764
+kclock_resampler,setup_slack_ns,0.266469
 kclock_resampler,synth_cells,37253
 kclock_resampler,timed_endpoints,18958
-kclock_resampler,wire_length_um,2.29713e+06
+kclock_resampler,wire_length_um,2.27832e+06
