@@ -3,9 +3,9 @@ Design review
 
 The plan was reviewed before design work by engineers outside it, who worked concrete cases through the requirements
 and the plan and reported faults they could show. A second reading of the plan added cases S1 to S3, and a reading of
-route-2's records, the specification and the flow added C1 to C9. The table keeps each finding in our terms, the fix
-that went into the specification, and the test or run that covers it. A bench run is named by its plusargs
-(``test=NAME``), and a flow run by its record in runs/.
+route-2's records, the specification and the flow added C1 to C9, and work on the ECO stage added C10. The table keeps
+each finding in our terms, the fix that went into the specification, and the test or run that covers it. A bench run
+is named by its plusargs (``test=NAME``), and a flow run by its record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -140,19 +140,21 @@ that went into the specification, and the test or run that covers it. A bench ru
        kept: regions of at most 400 sinks, each with its own trunk and tap, balanced at the taps, with the common
        part ahead of the gate. The stage budget in the specification shows the limit at the floor of what the west
        pin and the outline allow, about 3.4 ns for an ideal repeater chain to the farthest sink. Open at ss.
-     - ``make clock-check`` in runs/route-3.rst: 5.361, 5.514 and 5.228 ns at ss (miss), 1.936, 1.957 and 1.883 ns
+     - ``make clock-check`` in runs/route-4.rst: 5.465, 5.125 and 5.209 ns at ss (miss), 1.980, 1.845 and 1.874 ns
        at ff
    * - C2
      - clk_core skew was 0.612 ns at ss against 0.6 ns in route-2.
      - medium
-     - The regional tree and the leaf trim on placement and on global routes.
-     - ``make clock-check`` in runs/route-3.rst: 0.533 ns at ss, 0.178 ns at ff; crossings 0.532 and 0.303 ns
+     - The regional tree and the leaf trim on placement and on global routes. The ECO stage puts back the arrival
+       that its clock edits gain, and the 0.4 ns by which the tree stage's reading of clk_core was late (C10).
+     - ``make clock-check`` in runs/route-4.rst: 0.581 ns at ss, 0.208 ns at ff; crossings 0.321 and 0.334 ns
    * - C3
      - Clock and pin slew on routed clock nets: 85 pins over 0.5 ns at ss and 34 clock pins over 150 ps at tt in
        route-2.
      - medium
-     - Left to an ECO stage on the routed block (clock driver sizing), see C5. Open.
-     - runs/route-3.rst: 20 pins at ss and 18 clock pins at tt before the ECO stage
+     - The ECO stage's clock round sizes, twins or repeats the drivers of slow clock nets on the routed block. Pins
+       over the slew limit are closed; 3 register clock pins stay over 150 ps at tt. Open for those.
+     - runs/route-4.rst: 20 -> 0 pins at ss; clock pins at tt 18 (312 ps) -> 3 (184.7 ps)
    * - C4
      - Idle power was 16.3% of full load, and its causes were not broken down.
      - high
@@ -160,20 +162,23 @@ that went into the specification, and the test or run that covers it. A bench ru
        idle and full-load power down by unit, group and part of the tree. The largest causes are the write data
        chains to the SRAMs (4.1 mW in idle), the free branch's tree (2.7 mW) and about 290 free-branch registers that
        hold in idle and are clocked every cycle (1.1 mW of clock pins). Clock gates near the leaves for those
-       registers are the next step, an RTL change with this breakdown as its reason. Open.
-     - ``make idle-power`` in runs/route-3.rst: 16.5% (11.061 of 67.004 mW), drained 11.059 mW
+       registers are the next step, an RTL change with this breakdown as its reason. A write-path change that loaded the
+       samples by word parity (273e63e) saved 2.68 mW on the write data nets but measured 16.6%, because the placer
+       moved the copies away from the west pins, and was taken out (190be46). Open.
+     - ``make idle-power`` in runs/route-4.rst: 16.6% (11.161 of 67.178 mW), drained 11.159 mW
    * - C5
      - Shift hold at ff missed by 0.036 ns after routing, and the flow had no stage on the routed block.
      - high
-     - Open. A scripted ECO stage on the routed block, which repairs hold in each mode on extracted parasitics, sizes
-       clock drivers and repairs antennas with the router after each round, is not yet part of the flow.
-     - runs/route-3.rst: hold -0.015 ns (func, ff) and -0.061 ns (shift, tt) without it
+     - A scripted ECO stage on the routed block (specification, ECO on the routed block): a clock round, six surveys
+       of one mode and corner each, and a hold round of delay cells chosen from the surveys' figures, each round routed
+       and repaired for antennas.
+     - sign-off in runs/route-4.rst: hold +0.044 ns (func, ff), +0.226, +0.108 and +0.042 ns (shift, ss, tt, ff)
    * - C6
      - One antenna net was left after the post-route repair in route-2.
      - medium
-     - Open. The post-route antenna stage goes on unchanged when the router stops on a pin without an access point,
-       as it did in route-3, and the antennas are left to the ECO stage of C5.
-     - runs/route-3.rst: 47 nets
+     - The ECO stage repairs antennas on the routed wires in each round, and routes again after destroying the wires
+       of a net whose pin the router found without an access point (DRT-1231).
+     - sign-off in runs/route-4.rst: 0 nets (47 in route-3)
    * - C7
      - The core held 47.8% of cells, taps and macros against 45%, and the die margins had no stated reason.
      - medium
@@ -193,4 +198,14 @@ that went into the specification, and the test or run that covers it. A bench ru
      - low
      - ``make images`` draws the placement by top-level instance, the clock nets by branch and the routed layout with
        the straps dimmed.
-     - runs/images/route-3-placement.png, route-3-clock.png and route-3.png
+     - runs/images/route-4-placement.png, route-4-clock.png and route-4.png
+   * - C10
+     - The clock check, and the clock tree stage, read the flow's constraints with ``scan_mode`` free. OpenSTA then
+       times clk_core through the root mux 0.405 ns later at ss than with the functional case analysis, while the
+       divided clocks keep their latency, so the tree balanced them to a clk_core later than sign-off sees, and the
+       check reported route-3's crossings at 0.532 and 0.303 ns where the functional reading gives 0.937 and 0.709 ns.
+     - high
+     - The clock check reads the functional SDC after the parasitics, as sign-off does. The ECO stage measures the
+       offset and puts delay cells for it ahead of the free and gated branches. The tree stage still balances with
+       ``scan_mode`` free. Open for that.
+     - ``make clock-check`` in runs/route-4.rst: crossings 0.321 and 0.334 ns at ss

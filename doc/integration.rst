@@ -2,16 +2,17 @@ K-clock resampler integration notes
 ===================================
 
 The k-clock resampler (``kclock_resampler``) is a flat sky130hd block of about 38,000 cells and eight
-sky130_sram_1kbyte_1rw1r_32x256_8 macros, with a die of 2,627.06 by 1,800.64 um (route-3). It takes clk_core at 80 MHz and makes
+sky130_sram_1kbyte_1rw1r_32x256_8 macros, with a die of 2,627.06 by 1,800.64 um (route-4). It takes clk_core at 80 MHz and makes
 clk_half and clk_qtr inside by two clock gates. These notes give what the chip needs to place, connect and time it.
 Ports and registers are in the Interface specification, the function and the budgets in the K-clock resampler
 specification.
 
-The block is not signed off. Most figures below come from dev-1, a rebuild of route-2 (commit 8c0d644, old outline)
-on which ``make views`` and ``make views-check`` ran while route-3 was being built (``6_final.odb``, SHA-256
-beginning ac9f0a0f, whose clock report repeats route-2's 5.504 ns of clk_core insertion at ss). ``make views`` and
-``make views-check`` also ran on route-3's database with sign-off's SPEFs, and every check passed there, but the
-tables were not refreshed from it. Every figure is to be filled again from the release run.
+The block is not signed off: sign-off leaves 3 register clock pins over the clock slew limit at tt, and the own checks
+miss the insertion limit at ss and the idle-power target (README). The figures below come from route-4
+(runs/route-4.rst), built from a clean clone with ``make signoff``, whose ``make views`` and ``make views-check`` ran
+on the final database (``6_final.odb``, SHA-256 beginning 8a907923) with sign-off's SPEF of each corner. The views'
+record names commit 5b5c625 with an uncommitted change, which is runs/signoff.csv as sign-off's ``--record`` had just
+written it.
 
 Views
 -----
@@ -97,23 +98,54 @@ derates. The mean arrivals are those that the SDC check measured with the views'
      - Mean arrival scan_clk, shift (ns)
      - Run
    * - ss 1.60 V 100 C
-     - 4.220 / 5.174
-     - 4.437 / 5.067 / 4.747
-     - 4.650
-     - dev-1
+     - 4.602 / 5.159
+     - 4.911 / 4.792 / 4.831
+     - 5.067
+     - route-4
    * - tt 1.80 V 25 C
-     - 2.333 / 2.824
+     - 2.530 / 2.829
      - not measured
      - not measured
-     - dev-1
+     - route-4
    * - ff 1.95 V -40 C
-     - 1.548 / 1.860
-     - 1.623 / 1.825 / 1.701
-     - 1.693
-     - dev-1
+     - 1.673 / 1.871
+     - 1.783 / 1.730 / 1.743
+     - 1.835
+     - route-4
 
-The specification's limit of 3.5 ns of insertion is missed at ss, as the README records. The release figures are to be
-filled from the release run.
+The specification's limit of 3.5 ns of insertion is missed at ss, as the README records. With derates, ``make
+clock-check`` reads 5.465, 5.125 and 5.209 ns as the latest sinks of clk_core, clk_half and clk_qtr at ss, and 1.980,
+1.845 and 1.874 ns at ff. The fabric and the FFT block should match the mean arrivals above.
+
+Crossing skew and idle power
+----------------------------
+
+Both figures come from route-4 (runs/route-4.rst), by ``make clock-check`` and ``make idle-power`` on the final
+netlist with sign-off's SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ss 1.60 V 100 C
+     - ff 1.95 V -40 C
+     - Limit
+   * - Crossing skew, clk_core and clk_half (23,785 paths)
+     - 0.321 ns, ``u_tracking_loop.period[7]`` to ``u_axi_regs.nominal_period_q[5]``
+     - 0.119 ns, ``u_axi_regs.enable_q`` to ``u_edge_decoder.interval_count[9]``
+     - 0.7 ns
+   * - Crossing skew, clk_core and clk_qtr (4,423 paths)
+     - 0.334 ns, ``u_core_reset_sync.stages[1]`` to ``u_packer.m_axis_tdata[15]``
+     - 0.108 ns, same pair
+     - 0.7 ns
+
+Idle standard-cell power at tt is 11.161 mW from reset and 11.159 mW after a drained sweep, against 67.178 mW at full
+load (``test=workload``), which is 16.6% against the specification's 15%. The SRAMs add 12.351 mW in idle and
+23.817 mW at full load. In idle, the repair buffers on the write data nets into the banks draw about 4.6 mW, the tree
+builder's buffers of the free and clk_half branches 2.0 mW, their leaf trims 0.8 mW and their register clock pins
+2.1 mW. By unit, the input stage draws 0.88 mW, the edge decoder 0.75 mW, the tracking loop 0.41 mW and the register
+file 0.25 mW, and the interpolators and the packer draw nothing. The full breakdown is written by
+``make idle-power`` to ``build/own/idle_power/breakdown.rpt``.
 
 Timing models
 -------------
@@ -129,11 +161,11 @@ propagated clock. With an ideal clock, OpenSTA takes the model's clock tree dela
 "macro clock tree delay"). The models hold no OCV derates, so the chip's own derates apply to them.
 
 The data inputs' driving cells are left out when the models are written, because their delay would enter every arc
-and the chip counts its own driver again. On dev-1 at ss, keeping the buf_4 added about 0.1 ns of setup and took up to
+and the chip counts its own driver again. On dev-1 (a rebuild of route-2 at commit 8c0d644) at ss, keeping the buf_4 added about 0.1 ns of setup and took up to
 0.15 ns of hold from the adc inputs. The setup and hold arcs are scalars for an ideal edge at the pin. A slew of 0.1 ns
 at every input moved the setup and hold arcs by about 46 ps at ss on dev-1.
 
-Port figures of the dev-1 models, with 10 fF on the outputs (the model of each corner):
+Port figures of the route-4 models, with 10 fF on the outputs (the model of each corner):
 
 .. list-table::
    :header-rows: 1
@@ -143,35 +175,35 @@ Port figures of the dev-1 models, with 10 fF on the outputs (the model of each c
      - Hold, worst (ss / ff, ns)
      - Clock to output (ss / ff, ns)
    * - ``adc_ch*_data``
-     - -2.364 / -0.957
-     - 4.047 / 1.491
+     - -2.854 / -1.127
+     - 4.230 / 1.542
      -
    * - ``kclk_phase``
-     - -2.729 / -1.092
-     - 3.295 / 1.221
+     - -3.135 / -1.221
+     - 3.883 / 1.412
      -
    * - ``adc_valid``, ``div_sync``
-     - -2.447 / -1.007
-     - 3.011 / 1.119
+     - -2.892 / -1.145
+     - 3.557 / 1.291
      -
    * - ``s_axi_*`` inputs
-     - 4.492 / 1.225
-     - 3.804 / 1.426
+     - 4.209 / 1.241
+     - 3.607 / 1.345
      -
    * - ``s_axi_*`` outputs
      -
      -
-     - 6.255 to 6.717 / 2.210 to 2.350
+     - 5.878 to 6.510 / 2.073 to 2.265
    * - ``m_axis_*``
      -
      -
-     - 5.606 to 6.364 / 1.981 to 2.234
+     - 5.732 to 6.169 / 2.042 to 2.176
    * - ``scan_out``
      -
      -
-     - 5.436 to 7.005 / 1.942 to 2.398
+     - 5.984 to 7.692 / 2.128 to 2.645
 
-The hold arcs are large because they count from the pin, ahead of about 4.4 ns of tree at ss. A chip that clocks the
+The hold arcs are large because they count from the pin, ahead of about 4.9 ns of tree at ss. A chip that clocks the
 neighbouring registers about as late as the block's own sees the specification's budgets.
 
 ``sweep_trig``, ``core_rst_n`` and ``axi_aresetn`` carry setup arcs that come from their 6.5 ns bound inside the block.
@@ -216,7 +248,7 @@ Checks of the views
 
    * - Check
      - What is compared
-     - dev-1
+     - route-4
    * - GDS
      - the view against ``build/flow/6_final.gds``, byte for byte
      - same file
@@ -229,11 +261,11 @@ Checks of the views
      - each model in sta under a wrapper, against the flat routed block in OpenROAD at the same corner with the same
        SPEF: input setup and hold to clk_core for each data edge, and early and late clock to output, on every port
        with a budget (194 inputs, 173 outputs), within 10 ps; pins against the netlist and the abstract
-     - pass at ss, tt and ff, largest difference 3.2 ps (ss, early clock to output)
+     - pass at ss, tt and ff, largest difference 3.4 ps (ss, early clock to output, ``m_axis_tdata[110]``)
    * - SDCs
      - each SDC in sta on the netlist at ss and ff: no message while the netlist, the SDC and the SPEF are read, no
        command of the sign-off tool, and each budget's reference register within 10 ps of its clock's mean arrival
-     - pass, largest offset 2.5 ps (shift, ss)
+     - pass, largest offset 6.5 ps (func, ss, clk_qtr)
 
 The SDCs are resolved with the slow and fast corners loaded together, while sign-off resolves each corner alone and
 may pick other reference registers. The offsets above bound the difference.
@@ -241,17 +273,18 @@ may pick other reference registers. The offsets above bound the difference.
 The fault cases are an abstract without ``VSS``, with ``m_axis_tvalid`` turned into an input and met4 left open; the
 ss model against the ff block; a model with 50 ps more setup on ``adc_valid`` for rising data; an SDC that sources
 the sign-off tool and names a port and a pin that the netlist lacks; and a reference limit of 0.1 ps. Each was caught
-on dev-1.
+on dev-1, a rebuild of route-2 on which the views were first written; ``make views-fault`` was not run on route-4.
 
 Open items
 ----------
 
-- All figures are from dev-1 and are to be filled from the release run, with sign-off's SPEF.
+- The sign-off and own-check misses of route-4 (README): clock slew at 3 register clock pins at tt, insertion at
+  ss and idle power.
 - The abstract's pins carry no antenna data. The chip's antenna repair does not see the gates behind the block's
   inputs.
 - The timing models carry no power data.
 - The models' setup and hold arcs are scalars for an ideal edge at the pin (see Timing models).
 - The divided clocks reach the models only through clk_core, and the chip must give their paths the divided
   periods and the ``div_sync`` phase.
-- On dev-1 every corner was extracted by the views, since no sign-off SPEF existed. The typical corner used the kit's
-  nominal rules; sign-off's own typical SPEF replaces it when present.
+- On route-4 the views took sign-off's SPEF at every corner. Without it, the views extract each corner themselves,
+  the typical one with the kit's nominal rules.

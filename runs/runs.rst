@@ -71,3 +71,12 @@ tree. Area is standard cells and taps. Overflow is from a global-route estimate 
      - not read (log lost)
      - 0 (router, drc); 47 antenna nets
      - 442,227 (final, without taps)
+   * - `route-4 <route-4.rst>`_
+     - 5b5c625
+     - GDS, ECO stage, sign-off, from a clean clone
+     - +0.266 (extracted, sign-off)
+     - 0
+     - +0.042 (shift, ff)
+     - 0 (global route)
+     - 0 (router, drc); 0 antenna nets
+     - 443,102 (final, without taps)

@@ -8,35 +8,35 @@ sky130_sram_1kbyte_1rw1r_32x256_8 macros. K-samples leave four per channel per c
 FFT line processor. Control and status sit behind an AXI4-Lite slave on clk_half. clk_core runs at 80 MHz, and
 clk_half and clk_qtr are made inside the block by two clock gates.
 
-![routed layout](runs/images/route-3.png)
+![routed layout](runs/images/route-4.png)
 
-The block is **not signed off**. The latest pass (runs/route-3.rst) built the block on a new outline and a regional
-clock tree to GDS and ran `make signoff` on it, in the working checkout rather than a clean one. It ended in SIGNOFF
-FAIL with 24 checks passing, drc, lvs, equiv and ir among them. The misses stand in signoff/pending with their
-figures: hold by up to 61 ps on a few paths, slew on routed clock nets, 47 antenna nets, the 3.5 ns insertion limit at
-ss and idle power. A scripted ECO stage on the routed block for the first three is the next step. The RTL is
-frozen at c718fbc.
+The block is **not signed off**. The latest pass, route-4 (runs/route-4.rst), was built from a clean clone with an
+empty build folder by `make signoff`, now with a scripted ECO stage on the routed block. Sign-off passes every check
+but one: 3 of 3,809 register clock pins reach 184.7 ps of slew at tt against 150 ps, which stands open in
+signoff/pending. A run with `--release`, where nothing may be open, therefore ends in SIGNOFF FAIL, and no release
+has been tagged. Of the own checks, the insertion limit at ss and the idle-power target are missed. The RTL is frozen
+at c718fbc.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Throughput | 1 k-sample per channel per clk_core cycle | 1.000 (`FIGURE ksamples_per_cycle`, run `test=workload`) | [route-3](runs/route-3.rst) |
-| Size | about 38,000 cells, TAPS 4 to 6 | 37,253 cells at TAPS = 6 | [route-3](runs/route-3.rst) |
-| Setup, clk_core 12.5 ns at ss 1.60 V 100 C | slack >= 0 | +0.618 ns, extracted (func, all clocks) | [route-3](runs/route-3.rst) |
-| Hold at ss and ff | slack >= 0, 50 ps uncertainty | func -0.015 ns at ff (3 endpoints); shift -0.013 ns at ss, -0.061 ns at tt, -0.042 ns at ff (miss) | [route-3](runs/route-3.rst) |
-| Insertion delay, clk_core, clk_half, clk_qtr | at most 3.5 ns | 5.361, 5.514 and 5.228 ns at ss (miss); 1.936, 1.957 and 1.883 ns at ff | `make clock-check` in [route-3](runs/route-3.rst) |
-| Skew within a clock / clk_core to divided clocks | 0.6 ns / 0.7 ns at both corners | ss: 0.533, 0.075, 0.234 / 0.532 and 0.303; ff: 0.178, 0.026, 0.080 / 0.166 and 0.091 | `make clock-check` in [route-3](runs/route-3.rst) |
-| Idle standard-cell power | at most 15% of full load | 16.5% (11.061 of 67.004 mW at tt, miss); 11.059 mW after a drained sweep | `make idle-power` in [route-3](runs/route-3.rst) |
-| Static IR drop | 3% per rail, 6 mW per SRAM | 0.39% (7.1 mV), fed at both ends of each met5 strap | `signoff run --only ir` in [route-3](runs/route-3.rst), 259ae53 |
-| Utilization | 45% | 45.18% final (`make utilization`, 45 +- 1%) | [route-3](runs/route-3.rst) |
-| Outline | 1.5:1, long side east-west | core 2,586.58 x 1,724.48 um (1.500:1), die 2,627.06 x 1,800.64 um, 4.730 mm2 | [route-3](runs/route-3.rst) |
+| Throughput | 1 k-sample per channel per clk_core cycle | 1.000 (`FIGURE ksamples_per_cycle`, run `test=workload`) | [route-4](runs/route-4.rst) |
+| Size | about 38,000 cells, TAPS 4 to 6 | 37,253 cells at TAPS = 6 | [route-4](runs/route-4.rst) |
+| Setup, clk_core 12.5 ns at ss 1.60 V 100 C | slack >= 0 | +0.266 ns, extracted (func, all clocks) | [route-4](runs/route-4.rst) |
+| Hold at ss and ff | slack >= 0, 50 ps uncertainty | func +0.044 ns at ff; shift +0.226 ns at ss, +0.108 ns at tt, +0.042 ns at ff | [route-4](runs/route-4.rst) |
+| Insertion delay, clk_core, clk_half, clk_qtr | at most 3.5 ns | 5.465, 5.125 and 5.209 ns at ss (miss); 1.980, 1.845 and 1.874 ns at ff | `make clock-check` in [route-4](runs/route-4.rst) |
+| Skew within a clock / clk_core to divided clocks | 0.6 ns / 0.7 ns at both corners | ss: 0.581, 0.074, 0.234 / 0.321 and 0.334; ff: 0.208, 0.025, 0.080 / 0.119 and 0.108 | `make clock-check` in [route-4](runs/route-4.rst) |
+| Idle standard-cell power | at most 15% of full load | 16.6% (11.161 of 67.178 mW at tt, miss); 11.159 mW after a drained sweep | `make idle-power` in [route-4](runs/route-4.rst) |
+| Static IR drop | 3% per rail, 6 mW per SRAM | 0.40% (7.1 mV), fed at both ends of each met5 strap | [route-4](runs/route-4.rst) |
+| Utilization | 45% | 45.20% final (`make utilization`, 45 +- 1%) | [route-4](runs/route-4.rst) |
+| Outline | 1.5:1, long side east-west | core 2,586.58 x 1,724.48 um (1.500:1), die 2,627.06 x 1,800.64 um, 4.730 mm2 | [route-4](runs/route-4.rst) |
 | Layers | signals met1 to met4, power met4 and met5 | as set, held by `make check-floorplan` | [place-1](runs/place-1.rst), 1d3e7c5 |
-| Scan | 8 chains | 8 chains of 476 and 477 flops; `make scan-shift` passes on the final netlist | [route-3](runs/route-3.rst) |
+| Scan | 8 chains | 8 chains of 476 and 477 flops; `make scan-shift` passes on the final netlist | [route-4](runs/route-4.rst) |
 | Trigger synchronizer MTBF | 20,000 units for ten years (2.0e5 years) | 5.2e39 years with 2 stages | `tclsh spice/sync_mtbf/mtbf.tcl`, 2765913 |
-| Coverage | 90% of lines and branches | 100% of counted lines and branches (constant functions left out, with reasons) | [route-3](runs/route-3.rst) |
-| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30 and 20 of 20 with the gate probe bench; 29 of 30 and 19 of 20 by the design's own bench | `signoff run --only mutants`, f083982 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack fails on hold, antenna, clocks and electrical are open | [route-3](runs/route-3.rst) |
+| Coverage | 90% of lines and branches | 100% of counted lines and branches (constant functions left out, with reasons) | [route-4](runs/route-4.rst) |
+| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30 and 20 of 20 with the gate probe bench; 29 of 30 and 19 of 20 by the design's own bench | [route-4](runs/route-4.rst) |
+| Sign-off | SIGNOFF PASS | 25 checks pass; clocks open (3 register clock pins at 184.7 ps at tt); SIGNOFF FAIL with `--release` | [route-4](runs/route-4.rst) |
 
 ## Documents
 
@@ -64,8 +64,9 @@ the floorplan and scan target check with its fault cases, a comparison of the co
 grid, and the four-state and scan shift simulations with their fault cases. `.ci/run` installs what it needs and
 calls it.
 
-`make signoff` builds the block from synthesis to GDS (about 75 minutes at 8 threads), runs the four-state and scan
-shift simulations on it, `signoff run signoff/kclock_resampler.toml` in both modes, then `make clock-check`,
+`make signoff` builds the block from synthesis to GDS with the ECO stage on the routed block (about 80 minutes at 8
+threads, 30 of them in the ECO stage), runs the four-state and scan shift simulations on it,
+`signoff run signoff/kclock_resampler.toml` in both modes, then `make clock-check`,
 `make idle-power`, `make utilization` and `make views views-check`, and fails if any of them fails. `make views`
 writes the hand-off views (GDS, abstract LEF, Liberty at ss, tt and ff, stand-alone SDCs, netlists and SPEFs) into
 build/views from the final database and sign-off's SPEFs. Each own check has a fault target (`make clock-check-fault`,
@@ -75,20 +76,25 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make r
 
 ## Open items
 
-- The misses of route-3 stand in signoff/pending with their figures: hold on a few paths in both modes (worst
-  -0.061 ns in shift mode at tt), slew on 20 pins and clock slew on 18 clock pins of routed clock nets, and 47
-  antenna nets that the post-route repair left when the router stopped on a pin without an access point. A scripted
-  ECO stage on the routed block for these is the next step.
-- The clock tree misses the 3.5 ns insertion limit at ss by about 1.9 ns on all three clocks after three tree
+- Sign-off's clocks check: 3 register clock pins at up to 184.7 ps of slew at tt against 150 ps, on two leaf nets
+  that also reach SRAM clock pins round the macro halo. The ECO stage's clock round took 18 pins at up to 312 ps to
+  these 3 and split each slow net once; a second pass on its own routed result was not tried.
+- The clock tree misses the 3.5 ns insertion limit at ss by 1.6 to 2.0 ns on all three clocks after three tree
   structures (`make clock-check`); skew and the crossings pass. The specification's Clock tree section gives the
-  stage budget: the west pin lies about 3.1 mm from the farthest sinks, which puts the floor near 3.4 ns.
-- Idle power is 16.5% of full load against 15% (`make idle-power`), the same after a drained sweep. Its breakdown
-  names the write data chains to the SRAMs, the free branch's tree and about 290 free-branch registers that hold in
-  idle. Clock gates near the leaves for those registers need an RTL change. The check measures one corner (tt), from
+  stage budget: the west pin lies about 3.1 mm from the farthest sinks, which puts the floor near 3.4 ns. clk_core
+  also carries 0.4 ns of root delay from the ECO stage, because the tree stage balances it with `scan_mode` free
+  (specification, ECO on the routed block); a tree stage that reads the functional case analysis would not need it.
+- Idle power is 16.6% of full load against 15% (`make idle-power`), the same after a drained sweep. The breakdown
+  names the repair buffers on the write data nets into the banks (about 4.6 mW in idle), the free branch's tree and
+  the free-branch registers that hold in idle. A write-path change that loads the samples by word parity (273e63e)
+  measured 16.6%, because the placer moved the copies away from the west pins, and was taken out (190be46). A
+  placement region for it, and clock gates near the leaves, were not tried. The check measures one corner (tt), from
   zero-delay simulation.
+- Until route-4, `make clock-check` read the flow's constraints with `scan_mode` free, which put clk_core 0.4 ns
+  later at ss than sign-off sees it; route-3's clock figures in runs/route-3.rst come from that reading.
 - The mutants that survived route-2 (13, 95 and 28) are caught by the gate probe bench, which counts for the mutant
   and coverage checks but not at a release; by the design's own bench alone 29 of 30 and 19 of 20 are caught.
 - The placer puts both interpolators in the middle band, not in the outer bands that the plan draws
-  (runs/images/route-3-placement.png), which spreads the gated clock branch over the whole die.
+  (runs/images/route-4-placement.png), which spreads the gated clock branch over the whole die.
 - The power grid uses met4 and met5 straps at the kit's stock pitch. The ir check passes at 7.1 mV, with the SRAMs at
   the 6 mW estimate.
