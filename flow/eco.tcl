@@ -190,6 +190,16 @@ proc clock_pin_limit {iterm} {
     return $limit
 }
 
+# The first index N from which neither a cell PREFIX_N nor a net NET_PREFIX_N exists, so that a round can run
+# again on its own result
+proc free_index {prefix net_prefix index} {
+    set block [ord::get_db_block]
+    while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${net_prefix}_$index] ne "NULL"} {
+        incr index
+    }
+    return $index
+}
+
 # The clock nets are found back from the register clock pins through the drivers' clock path inputs, since the
 # nets of cells that were inserted after the tree are not marked as clock nets.
 proc clock_nets {} {
@@ -366,6 +376,7 @@ proc repair_clock_slew {slow_nets} {
             }
             lassign [$driver getAvgXY] found driver_x driver_y
             lassign [$load getAvgXY] found load_x load_y
+            set twins [free_index eco_clock_repeater eco_clock_repeater $twins]
             set name eco_clock_repeater_$twins
             incr twins
             set repeater [odb::dbInst_create $block [$inst getMaster] $name]
@@ -393,6 +404,7 @@ proc repair_clock_slew {slow_nets} {
             continue
         }
         # The net is named apart from the cell, since the SPEF reader takes NAME:N for a pin of a cell NAME.
+        set twins [free_index eco_clock_twin eco_clock_twin $twins]
         set name eco_clock_twin_$twins
         incr twins
         set twin [odb::dbInst_create $block [$inst getMaster] $name]
@@ -536,6 +548,7 @@ proc restore_arrivals {extracted before owner windows} {
         }
         lassign [[$block findInst $name] getLocation] x y
         for {set index 0} {$index < $cells} {incr index} {
+            set added [free_index eco_clock_trim eco_clock_trim_net $added]
             insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [list $name/A] \
                 -buffer_name eco_clock_trim_$added -net_name eco_clock_trim_net_$added \
                 -location [list [expr {double($x) / $dbu - 4}] [expr {double($y) / $dbu}]]
@@ -603,8 +616,9 @@ proc delay_core_branches {offset} {
     }
     set location [list [expr {$sum_x / 2.0 / $dbu}] [expr {$sum_y / 2.0 / $dbu}]]
     for {set index 0} {$index < $cells} {incr index} {
+        set root [free_index eco_clock_root eco_clock_root_net $index]
         insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins $pins \
-            -buffer_name eco_clock_root_$index -net_name eco_clock_root_net_$index -location $location
+            -buffer_name eco_clock_root_$root -net_name eco_clock_root_net_$root -location $location
         lassign [split [lindex $pins 0] /] inst_name pin_name
         set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
         foreach other [$net getITerms] {
@@ -696,6 +710,7 @@ proc repair_hold {} {
         if {$chosen eq ""} continue
         set pin [get_pins [string map {[ \\[ ] \\]} $name]]
         lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set added [free_index eco_hold eco_hold_net $added]
         insert_buffer -buffer_cell $chosen -load_pins [list $pin] \
             -buffer_name eco_hold_$added -net_name eco_hold_net_$added \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]

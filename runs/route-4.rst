@@ -169,8 +169,12 @@ block with the flow's extraction (its record gives the old reading).
 Not run or open
 ---------------
 
-- clocks: 3 register clock pins at up to 184.7 ps at tt. A second pass of the clock round on its own routed result
-  was not tried.
+- clocks: 3 register clock pins at up to 184.7 ps at tt. A second pass of the clock round on this run's 5_4_eco
+  database, run by hand in a scratch folder with the root delay left out and the names of the first pass kept free
+  (a42d952's script stopped on a twin net name that the first pass had taken; fixed afterwards), split two more nets
+  (a twin of ``eco_clock_twin_1`` and one of ``clock_trim_024598``) in 544 s. Its survey at tt read the worst
+  register clock pin at 0.169 ns, still over 150 ps, with 1 pin over 0.21 ns at ss, and setup at ss fell to
+  +0.105 ns; clk_core skew and the crossings were unchanged. Sign-off did not run on it.
 - Insertion at ss stays 1.6 to 2.0 ns over, now also carrying the 0.4 ns root delay; the specification's Clock tree
   section gives the stage budget.
 - Idle power is 1.6 points over. The parity split with a placement region for the input stage, clock gates near the

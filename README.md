@@ -78,7 +78,9 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make r
 
 - Sign-off's clocks check: 3 register clock pins at up to 184.7 ps of slew at tt against 150 ps, on two leaf nets
   that also reach SRAM clock pins round the macro halo. The ECO stage's clock round took 18 pins at up to 312 ps to
-  these 3 and split each slow net once; a second pass on its own routed result was not tried.
+  these 3 and split each slow net once. A second pass on route-4's routed result, in a scratch folder and without the
+  root delay, split two more nets and left 1 pin at 169 ps at tt, with setup at ss down to +0.105 ns; it is not part
+  of the flow.
 - The clock tree misses the 3.5 ns insertion limit at ss by 1.6 to 2.0 ns on all three clocks after three tree
   structures (`make clock-check`); skew and the crossings pass. The specification's Clock tree section gives the
   stage budget: the west pin lies about 3.1 mm from the farthest sinks, which puts the floor near 3.4 ns. clk_core
