@@ -52,13 +52,7 @@ proc read_inputs {} {
     # The functional SDC is read as sign-off reads it, after the parasitics and with its case analysis. The flow's
     # own reading frees scan_mode and scan_en for repair, and with them free every clk_core arrival came out
     # 0.405 ns later at ss on route-3's block.
-    sta::redirect_string_begin
-    read_sdc $::env(SDC_FILE)
-    set messages [sta::redirect_string_end]
-    if {[regexp {ERROR|WARNING} $messages]} {
-        puts $messages
-        error "$::env(SDC_FILE) names what the design lacks"
-    }
+    read_checked_sdc $::env(SDC_FILE)
 
     # Every net of the clock trees must carry extracted parasitics, so that no estimate enters the figures.
     sta::redirect_string_begin

@@ -12,17 +12,21 @@ proc read_views {} {
     }
 }
 
-proc read_constraints {} {
-    # Probe cells carry shapes on every layer, and the low-power cells need supplies that the block lacks.
-    set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
-
+# Any message while an SDC is read means that it names what the design lacks.
+proc read_checked_sdc {file} {
     sta::redirect_string_begin
-    read_sdc $::env(SDC_FILE)
+    read_sdc $file
     set messages [sta::redirect_string_end]
     puts $messages
     if {[regexp {WARNING|ERROR} $messages]} {
-        error "$::env(SDC_FILE) names what the design lacks"
+        error "$file names what the design lacks"
     }
+}
+
+proc read_constraints {} {
+    # Probe cells carry shapes on every layer, and the low-power cells need supplies that the block lacks.
+    set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
+    read_checked_sdc $::env(SDC_FILE)
 
     # The flow leaves the scan enable free, so that the shift paths between scan flops get hold repair too, and
     # the mode select and scan inputs free, so that repair buffers their long nets from the west pins.

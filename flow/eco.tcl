@@ -55,14 +55,7 @@ proc write_parasitics {name corners} {
 # better than sign-off. The case analysis of the mode stands, so that repair sees what sign-off sees.
 proc read_mode {mode} {
     set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
-    set file [dict get [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)] $mode]
-    sta::redirect_string_begin
-    read_sdc $file
-    set messages [sta::redirect_string_end]
-    puts $messages
-    if {[regexp {WARNING|ERROR} $messages]} {
-        error "$file names what the design lacks"
-    }
+    read_checked_sdc [dict get [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)] $mode]
     source $::env(PLATFORM_DIR)/setRC.tcl
     scale_wire_capacitance 1.15
     set_layers
@@ -340,6 +333,20 @@ proc strong_input {inst} {
     return 0
 }
 
+# A cell PREFIX_N of the master and its clock net PREFIX_N_net, with N from the round's count of new drivers. The
+# net is named apart from the cell, since the SPEF reader takes NAME:N for a pin of a cell NAME.
+proc new_clock_cell {master prefix} {
+    global twins
+    set block [ord::get_db_block]
+    set twins [free_index $prefix $prefix $twins]
+    set name ${prefix}_$twins
+    incr twins
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    return [list $name $inst $net]
+}
+
 proc repair_clock_slew {slow_nets} {
     global twins
     set block [ord::get_db_block]
@@ -376,12 +383,7 @@ proc repair_clock_slew {slow_nets} {
             }
             lassign [$driver getAvgXY] found driver_x driver_y
             lassign [$load getAvgXY] found load_x load_y
-            set twins [free_index eco_clock_repeater eco_clock_repeater $twins]
-            set name eco_clock_repeater_$twins
-            incr twins
-            set repeater [odb::dbInst_create $block [$inst getMaster] $name]
-            set repeater_net [odb::dbNet_create $block ${name}_net]
-            $repeater_net setSigType CLOCK
+            lassign [new_clock_cell [$inst getMaster] eco_clock_repeater] name repeater repeater_net
             foreach iterm [$repeater getITerms] {
                 if {[$iterm isOutputSignal]} {
                     $iterm connect $repeater_net
@@ -403,13 +405,7 @@ proc repair_clock_slew {slow_nets} {
             lappend left [$net getName]
             continue
         }
-        # The net is named apart from the cell, since the SPEF reader takes NAME:N for a pin of a cell NAME.
-        set twins [free_index eco_clock_twin eco_clock_twin $twins]
-        set name eco_clock_twin_$twins
-        incr twins
-        set twin [odb::dbInst_create $block [$inst getMaster] $name]
-        set twin_net [odb::dbNet_create $block ${name}_net]
-        $twin_net setSigType CLOCK
+        lassign [new_clock_cell [$inst getMaster] eco_clock_twin] name twin twin_net
         if {[$net getNonDefaultRule] ne "NULL"} {
             $twin_net setNonDefaultRule [$net getNonDefaultRule]
         }

@@ -9,13 +9,7 @@ read_views
 read_db $::env(BUILD_DIR)/4_cts.odb
 set ::clock_tree_built 1
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
-sta::redirect_string_begin
-read_sdc $::env(SHIFT_SDC_FILE)
-set messages [sta::redirect_string_end]
-puts $messages
-if {[regexp {WARNING|ERROR} $messages]} {
-    error "$::env(SHIFT_SDC_FILE) names what the design lacks"
-}
+read_checked_sdc $::env(SHIFT_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 scale_wire_capacitance 1.15
 set_layers
