@@ -516,12 +516,18 @@ the routed database, with the same extraction rules and the same one-corner sess
 * Extraction of the routed block, in a session of its own, because extraction leaves the router's patches in a form
   that the router then refuses.
 * Clock round at ss. A clock driver whose load pins exceed 0.45 ns of slew, or 0.21 ns at a register clock pin
-  (about 150 ps at tt), is sized up. A clkbuf_16 that is still too slow gets a twin on its input net, which takes
-  over the farther group of its loads, and a net with a single load gets a repeater halfway. These edits speed up
-  the sinks below them. Where a changed driver's sinks would fall below their clock's earliest sink, it gets
+  (about 150 ps at tt), is sized up. A clkbuf_16 that is still too slow has its loads put in groups: SRAM clock
+  pins apart from the rest, and a group that holds register clock pins cut in two until each part lies within
+  400 um (half-perimeter with the driver) or is a single load; otherwise the loads are cut in two once. The nearest
+  group keeps the driver, each other group gets a twin on the driver's input net, and a group of registers beyond
+  the 400 um gets a repeater halfway to it instead, which gives those sinks one level more. A net with a single load
+  gets a repeater halfway. On route-4's block, the 253 leaf nets that drive register clock pins from a clkbuf_16
+  spread over at most 311 um and stayed under 0.131 ns at tt, while the two that joined three registers in the west
+  strip with two SRAM clock pins spread over 950 um and reached 0.175 and 0.185 ns. These edits speed up the sinks
+  below them. Where a changed driver's sinks would fall below their clock's earliest sink, it gets
   clkbuf_2 delay cells ahead of its input, enough to lift them to it without passing the latest sink. Each sink's
-  gain is taken from placement estimates before and after the edits and subtracted from its extracted arrival. Drivers are taken from the most sinks to the
-  fewest, and each counts the cells already placed above it. Putting back each driver's whole gain instead
+  gain is taken from placement estimates before and after the edits and subtracted from its extracted arrival.
+  Drivers are taken from the most sinks to the fewest, and each counts the cells already placed above it. Putting back each driver's whole gain instead
   overshot by up to 0.2 ns and left clk_core's skew at 0.610 ns on route-3's block.
 * Root offset. The tree stage reads the constraints with ``scan_mode`` free, so that repair sees the scan paths,
   and OpenSTA then times clk_core through the root mux 0.405 ns later at ss than with the functional case analysis

@@ -169,12 +169,14 @@ report_figures ${output}_before
 
 # CLOCK NET SLEW
 # The routed trunks and leaf nets came out longer than the tree was built for. A driver below the largest size of
-# its family is sized up. A clkbuf_16 that is still too slow gets a twin on the same input net, which takes over
-# part of the loads, so that no sink gets another level of the tree. The twin goes halfway to its loads where the
-# input net has a driver of the largest size, and beside its original elsewhere: halfway moves wire onto the input
-# net, and where a clkbuf_2 trim cell drove it, its slew rose to 1.21 ns. The targets lie under the SDC's 0.5 ns
-# and, for register clock pins, under 150 ps at tt, where route-2's slews were 1.51 to 1.61 times faster than at
-# ss.
+# its family is sized up. A clkbuf_16 that is still too slow has its loads put in groups (LOAD GROUPS below): the
+# nearest group stays, and each other group gets a twin on the same input net, so that its sinks get no other level
+# of the tree. A twin goes halfway to its loads where the input net has a driver of the largest size, and beside its
+# original elsewhere: halfway moves wire onto the input net, and where a clkbuf_2 trim cell drove it, its slew rose
+# to 1.21 ns. A group of registers that lies beyond ECO_CLOCK_SPAN of the driver would be just as far from a twin
+# beside it, so it gets a repeater halfway to it on the net itself, which gives those sinks one level more. The
+# targets lie under the SDC's 0.5 ns and, for register clock pins, under 150 ps at tt, where route-2's slews were
+# 1.51 to 1.61 times faster than at ss.
 proc clock_pin_limit {iterm} {
     set limit $::env(ECO_MAX_SLEW)
     if {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![[[$iterm getInst] getMaster] isBlock]} {
@@ -273,20 +275,10 @@ proc span {group x y} {
     return [expr {$high_x - $low_x + $high_y - $low_y}]
 }
 
-# The loads are cut in two along x or y where the larger of the two groups' spans from the driver is least. The
-# group whose middle lies farther from the driver goes to the twin, returned with that middle.
-proc split_loads {net driver} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {$iterm eq $driver} continue
-        lassign [$iterm getAvgXY] found x y
-        lappend loads [list $iterm $x $y]
-    }
-    if {[llength $loads] < 2} {
-        return {}
-    }
-    lassign [$driver getAvgXY] found driver_x driver_y
+# The loads are cut in two along x or y where the larger of the two groups' spans from the driver is least.
+proc cut_loads {loads driver_x driver_y} {
     set best_cost 1e30
+    set groups [list $loads {}]
     foreach axis {1 2} {
         set sorted [lsort -integer -index $axis $loads]
         for {set cut 1} {$cut < [llength $sorted]} {incr cut} {
@@ -299,25 +291,99 @@ proc split_loads {net driver} {
             }
         }
     }
+    return $groups
+}
 
-    set far {}
-    set far_distance -1
-    foreach group $groups {
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach load $group {
-            set sum_x [expr {$sum_x + [lindex $load 1]}]
-            set sum_y [expr {$sum_y + [lindex $load 2]}]
-        }
-        set middle_x [expr {$sum_x / [llength $group]}]
-        set middle_y [expr {$sum_y / [llength $group]}]
-        set distance [expr {abs($middle_x - $driver_x) + abs($middle_y - $driver_y)}]
-        if {$distance > $far_distance} {
-            set far_distance $distance
-            set far [list $group $middle_x $middle_y]
+proc middle {group} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $group {
+        set sum_x [expr {$sum_x + [lindex $load 1]}]
+        set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
+# Whether a group of loads holds a register clock pin
+proc register_pins {group} {
+    foreach load $group {
+        if {[[[lindex $load 0] getMTerm] getSigType] eq "CLOCK"} {
+            return 1
         }
     }
-    return $far
+    return 0
+}
+
+# LOAD GROUPS OF A SLOW NET
+# Two leaf nets of route-4's tree joined three registers in the west strip with two SRAM clock pins round the macro
+# halo, over 950 um: a twin that took half of the loads left both halves at 0.175 and 0.185 ns at tt, while the
+# 253 leaf nets that drive register clock pins from a clkbuf_16 spread over at most 311 um (half-perimeter with the
+# driver) and stayed under 0.131 ns at tt. So the SRAM clock pins, which are held to the design-wide limit only,
+# leave the net of the other loads, and a group that holds register clock pins is cut in two until each part lies
+# within ECO_CLOCK_SPAN of the driver or is a single load; the tree's own buffers are held to 0.45 ns at ss only and
+# are not cut by span. A net whose loads were not grouped so is cut in two once. Diodes go with the load nearest to
+# them. Each group is {loads kind span}, kind macro, register or tree, nearest first.
+proc load_groups {net driver} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set limit [expr {$::env(ECO_CLOCK_SPAN) * $dbu}]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set macros {}
+    set others {}
+    set diodes {}
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        lassign [$iterm getAvgXY] found x y
+        set master [[$iterm getInst] getMaster]
+        if {[string match *diode* [$master getName]]} {
+            lappend diodes [list $iterm $x $y]
+        } elseif {[$master isBlock]} {
+            lappend macros [list $iterm $x $y]
+        } else {
+            lappend others [list $iterm $x $y]
+        }
+    }
+    set groups {}
+    set work {}
+    if {[llength $others]} {
+        lappend work $others
+        if {[llength $macros]} {
+            lappend groups [list $macros macro]
+        }
+    } else {
+        lappend groups [list $macros macro]
+    }
+    while {[llength $work]} {
+        set work [lassign $work group]
+        if {[llength $group] > 1 && [register_pins $group] && [span $group $driver_x $driver_y] > $limit} {
+            lappend work {*}[cut_loads $group $driver_x $driver_y]
+        } else {
+            lappend groups [list $group [expr {[register_pins $group] ? "register" : "tree"}]]
+        }
+    }
+    if {[llength $groups] == 1} {
+        lassign [lindex $groups 0] group kind
+        set groups [lmap group [cut_loads $group $driver_x $driver_y] {list $group $kind}]
+    }
+    set groups [lmap group $groups {list {*}$group [span [lindex $group 0] $driver_x $driver_y]}]
+    set groups [lsort -real -index 2 [lmap group $groups {
+        if {![llength [lindex $group 0]]} continue
+        set group
+    }]]
+    foreach diode $diodes {
+        lassign $diode iterm x y
+        set best 1e30
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            foreach load [lindex $groups $index 0] {
+                set distance [expr {abs([lindex $load 1] - $x) + abs([lindex $load 2] - $y)}]
+                if {$distance < $best} {
+                    set best $distance
+                    set nearest $index
+                }
+            }
+        }
+        lset groups $nearest 0 [concat [lindex $groups $nearest 0] [list $diode]]
+    }
+    return $groups
 }
 
 # Whether the net into a cell has a driver of the largest size of its family
@@ -400,38 +466,64 @@ proc repair_clock_slew {slow_nets} {
             incr split
             continue
         }
-        lassign [split_loads $net $driver] group middle_x middle_y
-        if {![llength $group]} {
+        set groups [load_groups $net $driver]
+        if {[llength $groups] < 2} {
             lappend left [$net getName]
             continue
         }
-        lassign [new_clock_cell [$inst getMaster] eco_clock_twin] name twin twin_net
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            $twin_net setNonDefaultRule [$net getNonDefaultRule]
-        }
-        foreach iterm [$inst getITerms] {
-            set twin_iterm [$twin findITerm [[$iterm getMTerm] getName]]
-            if {[$iterm isOutputSignal]} {
-                $twin_iterm connect $twin_net
-            } elseif {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-                $twin_iterm connect [$iterm getNet]
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set limit [expr {$::env(ECO_CLOCK_SPAN) * [$block getDbUnitsPerMicron]}]
+        foreach group [lrange $groups 1 end] {
+            lassign $group loads kind group_span
+            lassign [middle [lmap load $loads {
+                if {[string match *diode* [[[[lindex $load 0] getInst] getMaster] getName]]} continue
+                set load
+            }]] middle_x middle_y
+            set halfway [list [expr {int(($driver_x + $middle_x) / 2)}] [expr {int(($driver_y + $middle_y) / 2)}]]
+            if {$kind eq "register" && $group_span > $limit} {
+                # Registers farther than the span get a repeater halfway to their middle, on the net itself.
+                lassign [new_clock_cell [$inst getMaster] eco_clock_repeater] name cell cell_net
+                foreach iterm [$cell getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        $iterm connect $cell_net
+                    } elseif {[$iterm isInputSignal]} {
+                        $iterm connect $net
+                    }
+                }
+                set location $halfway
+                set away [expr {double($group_span) / [$block getDbUnitsPerMicron]}]
+                set text [format "repeats %s halfway to %d loads that span %.0f um with the driver" \
+                    [$net getName] [llength $loads] $away]
+            } else {
+                lassign [new_clock_cell [$inst getMaster] eco_clock_twin] name cell cell_net
+                foreach iterm [$inst getITerms] {
+                    set twin_iterm [$cell findITerm [[$iterm getMTerm] getName]]
+                    if {[$iterm isOutputSignal]} {
+                        $twin_iterm connect $cell_net
+                    } elseif {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+                        $twin_iterm connect [$iterm getNet]
+                    }
+                }
+                set location [list [[$inst getBBox] xMax] [[$inst getBBox] yMin]]
+                if {[strong_input $inst]} {
+                    set location $halfway
+                }
+                set text "a twin of [$inst getName], takes [llength $loads] $kind loads of [$net getName]"
             }
+            if {[$net getNonDefaultRule] ne "NULL"} {
+                $cell_net setNonDefaultRule [$net getNonDefaultRule]
+            }
+            foreach load $loads {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $cell_net
+            }
+            $cell setLocation {*}$location
+            $cell setPlacementStatus PLACED
+            lappend ::clock_changed [$inst getName] $name
+            puts "clock slew: $name, $text"
+            incr split
         }
-        foreach load $group {
-            set iterm [lindex $load 0]
-            $iterm disconnect
-            $iterm connect $twin_net
-        }
-        set location [list [[$inst getBBox] xMax] [[$inst getBBox] yMin]]
-        if {[strong_input $inst]} {
-            lassign [$driver getAvgXY] found driver_x driver_y
-            set location [list [expr {int(($driver_x + $middle_x) / 2)}] [expr {int(($driver_y + $middle_y) / 2)}]]
-        }
-        $twin setLocation {*}$location
-        $twin setPlacementStatus PLACED
-        lappend ::clock_changed [$inst getName] $name
-        puts "clock slew: $name, a twin of [$inst getName], takes [llength $group] of the loads of [$net getName]"
-        incr split
     }
     puts "clock slew: $sized drivers sized up, $split nets split"
     if {[llength $left]} {
