@@ -140,21 +140,23 @@ is named by its plusargs (``test=NAME``), and a flow run by its record in runs/.
        kept: regions of at most 400 sinks, each with its own trunk and tap, balanced at the taps, with the common
        part ahead of the gate. The stage budget in the specification shows the limit at the floor of what the west
        pin and the outline allow, about 3.4 ns for an ideal repeater chain to the farthest sink. Open at ss.
-     - ``make clock-check`` in runs/route-4.rst: 5.465, 5.125 and 5.209 ns at ss (miss), 1.980, 1.845 and 1.874 ns
+     - ``make clock-check`` in runs/route-5.rst: 5.464, 5.124 and 5.210 ns at ss (miss), 1.979, 1.845 and 1.874 ns
        at ff
    * - C2
      - clk_core skew was 0.612 ns at ss against 0.6 ns in route-2.
      - medium
      - The regional tree and the leaf trim on placement and on global routes. The ECO stage puts back the arrival
        that its clock edits gain, and the 0.4 ns by which the tree stage's reading of clk_core was late (C10).
-     - ``make clock-check`` in runs/route-4.rst: 0.581 ns at ss, 0.208 ns at ff; crossings 0.321 and 0.334 ns
+     - ``make clock-check`` in runs/route-5.rst: 0.573 ns at ss, 0.197 ns at ff; crossings 0.328 and 0.342 ns
    * - C3
      - Clock and pin slew on routed clock nets: 85 pins over 0.5 ns at ss and 34 clock pins over 150 ps at tt in
        route-2.
      - medium
-     - The ECO stage's clock round sizes, twins or repeats the drivers of slow clock nets on the routed block. Pins
-       over the slew limit are closed; 3 register clock pins stay over 150 ps at tt. Open for those.
-     - runs/route-4.rst: 20 -> 0 pins at ss; clock pins at tt 18 (312 ps) -> 3 (184.7 ps)
+     - The ECO stage's clock round sizes, twins or repeats the drivers of slow clock nets on the routed block. A slow
+       net's SRAM clock pins go to a twin of their own, and its register pins are cut into groups within 400 um of the
+       driver, with a repeater for a group beyond it.
+     - sign-off in runs/route-5.rst: 0 pins over the slew limit at ss; 0 register clock pins over 150 ps at tt
+       (worst 130.7 ps; route-4 left 3 at 184.7 ps)
    * - C4
      - Idle power was 16.3% of full load, and its causes were not broken down.
      - high
@@ -164,28 +166,30 @@ is named by its plusargs (``test=NAME``), and a flow run by its record in runs/.
        hold in idle and are clocked every cycle (1.1 mW of clock pins). Clock gates near the leaves for those
        registers are the next step, an RTL change with this breakdown as its reason. A write-path change that loaded the
        samples by word parity (273e63e) saved 2.68 mW on the write data nets but measured 16.6%, because the placer
-       moved the copies away from the west pins, and was taken out (190be46). Open.
-     - ``make idle-power`` in runs/route-4.rst: 16.6% (11.161 of 67.178 mW), drained 11.159 mW
+       moved the copies away from the west pins, and was taken out (190be46). Built again with the copies moved into a
+       120 um band at the west pins, it measured 20.6%, because each bit then needs two long repeater chains to the
+       banks (runs/route-5.rst). Open.
+     - ``make idle-power`` in runs/route-5.rst: 16.6% (11.186 of 67.202 mW), drained 11.183 mW
    * - C5
      - Shift hold at ff missed by 0.036 ns after routing, and the flow had no stage on the routed block.
      - high
      - A scripted ECO stage on the routed block (specification, ECO on the routed block): a clock round, six surveys
        of one mode and corner each, and a hold round of delay cells chosen from the surveys' figures, each round routed
        and repaired for antennas.
-     - sign-off in runs/route-4.rst: hold +0.044 ns (func, ff), +0.226, +0.108 and +0.042 ns (shift, ss, tt, ff)
+     - sign-off in runs/route-5.rst: hold +0.044 ns (func, ff), +0.176, +0.078 and +0.032 ns (shift, ss, tt, ff)
    * - C6
      - One antenna net was left after the post-route repair in route-2.
      - medium
      - The ECO stage repairs antennas on the routed wires in each round, and routes again after destroying the wires
        of a net whose pin the router found without an access point (DRT-1231).
-     - sign-off in runs/route-4.rst: 0 nets (47 in route-3)
+     - sign-off in runs/route-5.rst: 0 nets (47 in route-3)
    * - C7
      - The core held 47.8% of cells, taps and macros against 45%, and the die margins had no stated reason.
      - medium
      - The outline is taken from route-2's final area with taps at 45% (core 2,586.58 by 1,724.48 um), the die
        margin in y follows from the macro grid and is 38.08 um, and ``make utilization`` measures the final figure
        within 1%.
-     - ``make utilization`` in runs/route-3.rst: 45.18%; die 4.730 mm2
+     - ``make utilization`` in runs/route-5.rst: 45.20%; die 4.730 mm2
    * - C8
      - Mutants 13 and 95 (the idle gate's busy terms) and 28 (a line end with three complete beats queued) survived.
      - medium
@@ -198,7 +202,7 @@ is named by its plusargs (``test=NAME``), and a flow run by its record in runs/.
      - low
      - ``make images`` draws the placement by top-level instance, the clock nets by branch and the routed layout with
        the straps dimmed.
-     - runs/images/route-4-placement.png, route-4-clock.png and route-4.png
+     - runs/images/route-5-placement.png, route-5-clock.png and route-5.png
    * - C10
      - The clock check, and the clock tree stage, read the flow's constraints with ``scan_mode`` free. OpenSTA then
        times clk_core through the root mux 0.405 ns later at ss than with the functional case analysis, while the
@@ -208,4 +212,4 @@ is named by its plusargs (``test=NAME``), and a flow run by its record in runs/.
      - The clock check reads the functional SDC after the parasitics, as sign-off does. The ECO stage measures the
        offset and puts delay cells for it ahead of the free and gated branches. The tree stage still balances with
        ``scan_mode`` free. Open for that.
-     - ``make clock-check`` in runs/route-4.rst: crossings 0.321 and 0.334 ns at ss
+     - ``make clock-check`` in runs/route-5.rst: crossings 0.328 and 0.342 ns at ss

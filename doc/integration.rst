@@ -2,17 +2,16 @@ K-clock resampler integration notes
 ===================================
 
 The k-clock resampler (``kclock_resampler``) is a flat sky130hd block of about 38,000 cells and eight
-sky130_sram_1kbyte_1rw1r_32x256_8 macros, with a die of 2,627.06 by 1,800.64 um (route-4). It takes clk_core at 80 MHz and makes
+sky130_sram_1kbyte_1rw1r_32x256_8 macros, with a die of 2,627.06 by 1,800.64 um (route-5). It takes clk_core at 80 MHz and makes
 clk_half and clk_qtr inside by two clock gates. These notes give what the chip needs to place, connect and time it.
 Ports and registers are in the Interface specification, the function and the budgets in the K-clock resampler
 specification.
 
-The block is not signed off: sign-off leaves 3 register clock pins over the clock slew limit at tt, and the own checks
-miss the insertion limit at ss and the idle-power target (README). The figures below come from route-4
-(runs/route-4.rst), built from a clean clone with ``make signoff``, whose ``make views`` and ``make views-check`` ran
-on the final database (``6_final.odb``, SHA-256 beginning 8a907923) with sign-off's SPEF of each corner. The views'
-record names commit 5b5c625 with an uncommitted change, which is runs/signoff.csv as sign-off's ``--record`` had just
-written it.
+Release 1.0 (tag ``v1.0``) is signed off: ``signoff run --release`` passes on route-5 (runs/release-1.0.rst). The
+own checks miss the insertion limit at ss and the idle-power target (README). The figures below come from route-5
+(runs/route-5.rst), built from a clean clone with ``make signoff``, whose ``make views`` and ``make views-check`` ran
+on the final database (``6_final.odb``, SHA-256 beginning a10428e9) with sign-off's SPEF of each corner. The views'
+record names commit 158dbb8, with no uncommitted change to the constraints or the flow scripts that the views read.
 
 Views
 -----
@@ -98,29 +97,29 @@ derates. The mean arrivals are those that the SDC check measured with the views'
      - Mean arrival scan_clk, shift (ns)
      - Run
    * - ss 1.60 V 100 C
-     - 4.602 / 5.159
-     - 4.911 / 4.792 / 4.831
-     - 5.067
-     - route-4
+     - 4.608 / 5.157
+     - 4.916 / 4.792 / 4.831
+     - 5.072
+     - route-5
    * - tt 1.80 V 25 C
-     - 2.530 / 2.829
+     - 2.540 / 2.829
      - not measured
      - not measured
-     - route-4
+     - route-5
    * - ff 1.95 V -40 C
-     - 1.673 / 1.871
-     - 1.783 / 1.730 / 1.743
-     - 1.835
-     - route-4
+     - 1.682 / 1.870
+     - 1.785 / 1.730 / 1.743
+     - 1.837
+     - route-5
 
 The specification's limit of 3.5 ns of insertion is missed at ss, as the README records. With derates, ``make
-clock-check`` reads 5.465, 5.125 and 5.209 ns as the latest sinks of clk_core, clk_half and clk_qtr at ss, and 1.980,
+clock-check`` reads 5.464, 5.124 and 5.210 ns as the latest sinks of clk_core, clk_half and clk_qtr at ss, and 1.979,
 1.845 and 1.874 ns at ff. The fabric and the FFT block should match the mean arrivals above.
 
 Crossing skew and idle power
 ----------------------------
 
-Both figures come from route-4 (runs/route-4.rst), by ``make clock-check`` and ``make idle-power`` on the final
+Both figures come from route-5 (runs/route-5.rst), by ``make clock-check`` and ``make idle-power`` on the final
 netlist with sign-off's SPEF.
 
 .. list-table::
@@ -131,15 +130,15 @@ netlist with sign-off's SPEF.
      - ff 1.95 V -40 C
      - Limit
    * - Crossing skew, clk_core and clk_half (23,785 paths)
-     - 0.321 ns, ``u_tracking_loop.period[7]`` to ``u_axi_regs.nominal_period_q[5]``
-     - 0.119 ns, ``u_axi_regs.enable_q`` to ``u_edge_decoder.interval_count[9]``
+     - 0.328 ns, ``u_axi_regs.enable_q`` to ``u_edge_decoder.interval_count[9]``
+     - 0.122 ns, same pair
      - 0.7 ns
    * - Crossing skew, clk_core and clk_qtr (4,423 paths)
-     - 0.334 ns, ``u_core_reset_sync.stages[1]`` to ``u_packer.m_axis_tdata[15]``
-     - 0.108 ns, same pair
+     - 0.342 ns, ``u_core_reset_sync.stages[1]`` to ``u_packer.m_axis_tdata[15]``
+     - 0.110 ns, same pair
      - 0.7 ns
 
-Idle standard-cell power at tt is 11.161 mW from reset and 11.159 mW after a drained sweep, against 67.178 mW at full
+Idle standard-cell power at tt is 11.186 mW from reset and 11.183 mW after a drained sweep, against 67.202 mW at full
 load (``test=workload``), which is 16.6% against the specification's 15%. The SRAMs add 12.351 mW in idle and
 23.817 mW at full load. In idle, the repair buffers on the write data nets into the banks draw about 4.6 mW, the tree
 builder's buffers of the free and clk_half branches 2.0 mW, their leaf trims 0.8 mW and their register clock pins
@@ -165,7 +164,7 @@ and the chip counts its own driver again. On dev-1 (a rebuild of route-2 at comm
 0.15 ns of hold from the adc inputs. The setup and hold arcs are scalars for an ideal edge at the pin. A slew of 0.1 ns
 at every input moved the setup and hold arcs by about 46 ps at ss on dev-1.
 
-Port figures of the route-4 models, with 10 fF on the outputs (the model of each corner):
+Port figures of the route-5 models, with 10 fF on the outputs (the model of each corner):
 
 .. list-table::
    :header-rows: 1
@@ -175,16 +174,16 @@ Port figures of the route-4 models, with 10 fF on the outputs (the model of each
      - Hold, worst (ss / ff, ns)
      - Clock to output (ss / ff, ns)
    * - ``adc_ch*_data``
-     - -2.854 / -1.127
-     - 4.230 / 1.542
+     - -2.617 / -1.049
+     - 4.273 / 1.550
      -
    * - ``kclk_phase``
-     - -3.135 / -1.221
-     - 3.883 / 1.412
+     - -3.143 / -1.224
+     - 3.891 / 1.415
      -
    * - ``adc_valid``, ``div_sync``
-     - -2.892 / -1.145
-     - 3.557 / 1.291
+     - -2.900 / -1.148
+     - 3.565 / 1.294
      -
    * - ``s_axi_*`` inputs
      - 4.209 / 1.241
@@ -193,7 +192,7 @@ Port figures of the route-4 models, with 10 fF on the outputs (the model of each
    * - ``s_axi_*`` outputs
      -
      -
-     - 5.878 to 6.510 / 2.073 to 2.265
+     - 5.877 to 6.509 / 2.073 to 2.265
    * - ``m_axis_*``
      -
      -
@@ -201,7 +200,7 @@ Port figures of the route-4 models, with 10 fF on the outputs (the model of each
    * - ``scan_out``
      -
      -
-     - 5.984 to 7.692 / 2.128 to 2.645
+     - 5.992 to 7.699 / 2.131 to 2.648
 
 The hold arcs are large because they count from the pin, ahead of about 4.9 ns of tree at ss. A chip that clocks the
 neighbouring registers about as late as the block's own sees the specification's budgets.
@@ -228,12 +227,12 @@ functional use the chip must hold ``scan_mode``, ``scan_en`` and ``scan_in`` low
 Power
 -----
 
-The supply pins are the block's met5 straps, ``VDD`` (61 straps) and ``VSS`` (62 straps), 1.6 um wide, one every
-13.6 um alternating between the two nets, from y = 75.36 to 1,736.16 um. They run east-west from x = 20.24 to
-2,530.00 um, so their ends lie 20.24 um inside the west and east die edges. The chip's grid must meet them at both
-ends, as the specification's IR estimate and sign-off's ir check assume. Nothing else of the block lies on met5, so
-the abstract leaves met5 open outside the straps, and the chip's met5 can reach the strap ends across the block's
-margin. met1 to met4 are obstructed over the whole block.
+The supply pins are the block's met5 straps, ``VDD`` (63 straps) and ``VSS`` (63 straps) in route-5's abstract,
+1.6 um wide, one every 13.6 um alternating between the two nets, from y = 50.88 to 1,752.48 um. They run east-west
+from x = 20.24 to 2,606.82 um, so their ends lie 20.24 um inside the west and east die edges. The chip's grid must
+meet them at both ends, as the specification's IR estimate and sign-off's ir check assume. Nothing else of the block
+lies on met5, so the abstract leaves met5 open outside the straps, and the chip's met5 can reach the strap ends across
+the block's margin. met1 to met4 are obstructed over the whole block.
 
 The timing models name ``VDD`` and ``VSS`` as supply pins at the corner's voltage. The netlist with supplies connects
 them to every cell's VPWR, VGND, VPB and VNB and to the macros' vccd1 and vssd1.
@@ -248,7 +247,7 @@ Checks of the views
 
    * - Check
      - What is compared
-     - route-4
+     - route-5
    * - GDS
      - the view against ``build/flow/6_final.gds``, byte for byte
      - same file
@@ -273,18 +272,21 @@ may pick other reference registers. The offsets above bound the difference.
 The fault cases are an abstract without ``VSS``, with ``m_axis_tvalid`` turned into an input and met4 left open; the
 ss model against the ff block; a model with 50 ps more setup on ``adc_valid`` for rising data; an SDC that sources
 the sign-off tool and names a port and a pin that the netlist lacks; and a reference limit of 0.1 ps. Each was caught
-on dev-1, a rebuild of route-2 on which the views were first written; ``make views-fault`` was not run on route-4.
+on dev-1, a rebuild of route-2 on which the views were first written, and again by ``make views-fault`` on route-5.
+There the damaged abstract failed four items (``VSS`` missing, ``m_axis_tvalid`` an input, the supply pins and the
+met4 obstruction), the ss model failed all 1,468 compared arcs against the ff block, the shifted model failed
+``adc_valid`` setup for rising data by +50.0 ps, the stale SDC failed as not standing alone and with 3 messages while
+it was read, and the 0.1 ps limit failed the three references of the func SDC at ff (offsets of 0.3 to 3.0 ps).
 
 Open items
 ----------
 
-- The sign-off and own-check misses of route-4 (README): clock slew at 3 register clock pins at tt, insertion at
-  ss and idle power.
+- The own-check misses of route-5 (README): insertion at ss and idle power.
 - The abstract's pins carry no antenna data. The chip's antenna repair does not see the gates behind the block's
   inputs.
 - The timing models carry no power data.
 - The models' setup and hold arcs are scalars for an ideal edge at the pin (see Timing models).
 - The divided clocks reach the models only through clk_core, and the chip must give their paths the divided
   periods and the ``div_sync`` phase.
-- On route-4 the views took sign-off's SPEF at every corner. Without it, the views extract each corner themselves,
+- On route-5 the views took sign-off's SPEF at every corner. Without it, the views extract each corner themselves,
   the typical one with the kit's nominal rules.

@@ -577,5 +577,8 @@ route-3 charged about 4.5 mW of idle power to the buffers on the history's write
 valid word although each word is written to one bank pair only. The change gave the input stage an even and an odd
 copy of the samples, each loaded only by words of its parity. Its build to GDS saved 2.68 mW on those nets, but the
 placer moved the copies east along the macro rows, so the full-rate port nets became the long ones, and idle came to
-16.6% (11.256 of 67.825 mW by ``make idle-power``). The copies would have to be held at the west pins by a placement
-region, which was not tried.
+16.6% (11.256 of 67.825 mW by ``make idle-power``). A second build of the same RTL moved the copies after global
+placement into a band 120 um wide at the west pins, since an inclusive placement region made the global placer
+diverge. Idle then came to 20.6% (14.534 of 70.606 mW), because each bit needs two long repeater chains to the banks,
+one from each copy, and 2,279 long-wire repeaters against route-5's 1,298 cost more than the halved toggle rate saved
+(runs/route-5.rst). The change stays out.

@@ -80,3 +80,12 @@ tree. Area is standard cells and taps. Overflow is from a global-route estimate 
      - 0 (global route)
      - 0 (router, drc); 0 antenna nets
      - 443,102 (final, without taps)
+   * - `route-5 <route-5.rst>`_, `release 1.0 <release-1.0.rst>`_
+     - 158dbb8 (release run on d6eca68, tag v1.0)
+     - GDS, ECO stage, sign-off and release run, from a clean clone
+     - +0.184 (extracted, sign-off)
+     - 0
+     - +0.032 (shift, ff)
+     - 0 (global route)
+     - 0 (router, drc); 0 antenna nets
+     - 443,042 (final, without taps)
