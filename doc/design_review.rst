@@ -168,7 +168,11 @@ is named by its plusargs (``test=NAME``), and a flow run by its record in runs/.
        samples by word parity (273e63e) saved 2.68 mW on the write data nets but measured 16.6%, because the placer
        moved the copies away from the west pins, and was taken out (190be46). Built again with the copies moved into a
        120 um band at the west pins, it measured 20.6%, because each bit then needs two long repeater chains to the
-       banks (runs/route-5.rst). Open.
+       banks (runs/route-5.rst). An analysis of route-5's idle VCDs against its final netlist finds 285
+       free-branch registers (180 in the edge decoder, 99 in the tracking loop, 6 in clock control) that hold in both
+       idle cases behind load enables that stay low. The largest group, 122 registers, loads on ``trigger_taken``.
+       Their clock pins draw 1.097 mW in idle, and 13 leaf nets that serve only them another 0.444 mW, by the per-pin
+       figures of the idle power logs. Clock gates for them are the next step. Open.
      - ``make idle-power`` in runs/route-5.rst: 16.6% (11.186 of 67.202 mW), drained 11.183 mW
    * - C5
      - Shift hold at ff missed by 0.036 ns after routing, and the flow had no stage on the routed block.
