@@ -214,6 +214,8 @@ is named by its plusargs (``test=NAME``), and a flow run by its record in runs/.
        check reported route-3's crossings at 0.532 and 0.303 ns where the functional reading gives 0.937 and 0.709 ns.
      - high
      - The clock check reads the functional SDC after the parasitics, as sign-off does. The ECO stage measures the
-       offset and puts delay cells for it ahead of the free and gated branches. The tree stage still balances with
-       ``scan_mode`` free. Open for that.
+       offset and puts delay cells for it ahead of the free and gated branches. A tree stage that balances with
+       ``scan_mode`` held low (route-6, branch tree-func) took clk_core's insertion at ss from 5.464 to 4.792 ns and
+       setup from +0.184 to +0.580 ns, but left clk_core's skew at 0.647 ns and one data net over the slew limit, so
+       it is not merged. Open.
      - ``make clock-check`` in runs/route-5.rst: crossings 0.328 and 0.342 ns at ss

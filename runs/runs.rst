@@ -89,3 +89,12 @@ tree. Area is standard cells and taps. Overflow is from a global-route estimate 
      - 0 (global route)
      - 0 (router, drc); 0 antenna nets
      - 443,042 (final, without taps)
+   * - `route-6 <route-6.rst>`_ (branch tree-func, not merged)
+     - 2a208db
+     - GDS, ECO stage, sign-off, from a clean clone
+     - +0.580 (extracted, sign-off)
+     - 0
+     - +0.054 (func and shift, ff)
+     - 0 (global route)
+     - 0 (router, drc); 0 antenna nets; 11 data pins over the slew limit
+     - 438,960 (final, without taps)

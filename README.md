@@ -79,7 +79,9 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make r
   structures (`make clock-check`); skew and the crossings pass. The specification's Clock tree section gives the
   stage budget: the west pin lies about 3.1 mm from the farthest sinks, which puts the floor near 3.4 ns. clk_core
   also carries 0.4 ns of root delay from the ECO stage, because the tree stage balances it with `scan_mode` free
-  (specification, ECO on the routed block); a tree stage that reads the functional case analysis would not need it.
+  (specification, ECO on the routed block). A tree stage that balances with `scan_mode` held low (route-6, branch
+  tree-func) gave 4.792 ns of insertion and +0.580 ns of setup at ss, but clk_core's skew rose to 0.647 ns and one
+  data net broke the slew limit after the ECO stage, which repairs clock nets only; it is not merged.
 - Idle power is 16.6% of full load against 15% (`make idle-power`), the same after a drained sweep. The breakdown
   names the repair buffers on the write data nets into the banks (about 4.6 mW in idle), the free branch's tree and
   the free-branch registers that hold in idle. A write-path change that loads the samples by word parity (273e63e)
