@@ -413,6 +413,19 @@ proc new_clock_cell {master prefix} {
     return [list $name $inst $net]
 }
 
+# A repeater of the master whose input is on NET, driving a new net of its own
+proc new_repeater {master net} {
+    lassign [new_clock_cell $master eco_clock_repeater] name repeater repeater_net
+    foreach iterm [$repeater getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $repeater_net
+        } elseif {[$iterm isInputSignal]} {
+            $iterm connect $net
+        }
+    }
+    return [list $name $repeater $repeater_net]
+}
+
 proc repair_clock_slew {slow_nets} {
     global twins
     set block [ord::get_db_block]
@@ -449,14 +462,7 @@ proc repair_clock_slew {slow_nets} {
             }
             lassign [$driver getAvgXY] found driver_x driver_y
             lassign [$load getAvgXY] found load_x load_y
-            lassign [new_clock_cell [$inst getMaster] eco_clock_repeater] name repeater repeater_net
-            foreach iterm [$repeater getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    $iterm connect $repeater_net
-                } elseif {[$iterm isInputSignal]} {
-                    $iterm connect $net
-                }
-            }
+            lassign [new_repeater [$inst getMaster] $net] name repeater repeater_net
             $load disconnect
             $load connect $repeater_net
             $repeater setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
@@ -482,14 +488,7 @@ proc repair_clock_slew {slow_nets} {
             set halfway [list [expr {int(($driver_x + $middle_x) / 2)}] [expr {int(($driver_y + $middle_y) / 2)}]]
             if {$kind eq "register" && $group_span > $limit} {
                 # Registers farther than the span get a repeater halfway to their middle, on the net itself.
-                lassign [new_clock_cell [$inst getMaster] eco_clock_repeater] name cell cell_net
-                foreach iterm [$cell getITerms] {
-                    if {[$iterm isOutputSignal]} {
-                        $iterm connect $cell_net
-                    } elseif {[$iterm isInputSignal]} {
-                        $iterm connect $net
-                    }
-                }
+                lassign [new_repeater [$inst getMaster] $net] name cell cell_net
                 set location $halfway
                 set away [expr {double($group_span) / [$block getDbUnitsPerMicron]}]
                 set text [format "repeats %s halfway to %d loads that span %.0f um with the driver" \
