@@ -98,3 +98,21 @@ tree. Area is standard cells and taps. Overflow is from a global-route estimate 
      - 0 (global route)
      - 0 (router, drc); 0 antenna nets; 11 data pins over the slew limit
      - 438,960 (final, without taps)
+   * - `route-7 <route-7.rst>`_ (branch leaf-gates, not merged)
+     - 3496d19 (idle power again after fd074a4)
+     - GDS, ECO stage, sign-off, from a clean clone
+     - +0.772 (extracted, sign-off)
+     - 0
+     - +0.027 (func and shift, ff)
+     - 0 (global route)
+     - 0 (router, drc); 0 antenna nets; 42 pins over the slew limit, 15 clock pins over 150 ps at tt
+     - 492,293 (final, with taps)
+   * - `route-8 <route-8.rst>`_ (branch leaf-gates, not merged)
+     - 9365e12
+     - global route, stopped on congestion after repair
+     - not read
+     - not read
+     - not read
+     - 0 (first global route); GRT-0116 on the incremental route
+     - not run
+     - not read
