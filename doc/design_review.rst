@@ -172,8 +172,13 @@ is named by its plusargs (``test=NAME``), and a flow run by its record in runs/.
        free-branch registers (180 in the edge decoder, 99 in the tracking loop, 6 in clock control) that hold in both
        idle cases behind load enables that stay low. The largest group, 122 registers, loads on ``trigger_taken``.
        Their clock pins draw 1.097 mW in idle, and 13 leaf nets that serve only them another 0.444 mW, by the per-pin
-       figures of the idle power logs. Clock gates for them are the next step. Open.
-     - ``make idle-power`` in runs/route-5.rst: 16.6% (11.186 of 67.202 mW), drained 11.183 mW
+       figures of the idle power logs. Eleven clock gates for them, with the registers' load conditions as enables
+       (branch leaf-gates, 2ce9595), measured 14.0% on route-7 (9.338 of 66.814 mW after a drained sweep): the edge
+       decoder and tracking loop fell from 1.162 to 0.147 mW in idle and the free branch's tree from 2.433 to 1.006
+       mW. That build fails sign-off on clock slew (15 pins, 180 ps at tt) and data slew (42 pins), and its
+       regrouped tree (route-8) stopped on global-route congestion, so the gates are not on main. Open.
+     - ``make idle-power`` in runs/route-5.rst: 16.6% (11.186 of 67.202 mW), drained 11.183 mW; runs/route-7.rst:
+       14.0% on branch leaf-gates
    * - C5
      - Shift hold at ff missed by 0.036 ns after routing, and the flow had no stage on the routed block.
      - high

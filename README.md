@@ -87,9 +87,12 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make r
   the free-branch registers that hold in idle. A write-path change that loads the samples by word parity (273e63e)
   measured 16.6%, because the placer moved the copies away from the west pins, and was taken out (190be46). Built
   again with the copies moved to the west pins, it measured 20.6%, since each bit then needs two long repeater
-  chains to the banks (runs/route-5.rst). Clock gates near the leaves for the free-branch registers that hold in
-  idle (285 registers behind enables that stay low in both idle cases, about 1.5 mW of clock power in route-5's
-  idle logs), and a lighter free-branch tree, were not tried. The check measures one corner (tt), from zero-delay simulation.
+  chains to the banks (runs/route-5.rst). A third change, eleven clock gates for the free-branch registers that hold
+  in idle (branch leaf-gates), measured 14.0% (9.338 of 66.814 mW) on route-7, but that build fails sign-off on
+  clock slew (15 register clock pins up to 180 ps at tt) and data slew (42 pins on four nets), and route-8, with the
+  gates' clock pins regrouped behind buffers of their own, stopped on global-route congestion after repair. The
+  gates are therefore not on main, and main's figure stays 16.6% (runs/route-7.rst, runs/route-8.rst). The check
+  measures one corner (tt), from zero-delay simulation.
 - Setup at ss has 0.184 ns of margin. Its worst path starts at `u_edge_decoder.u_sweep_sync.stages[1]`, whose clock
   comes through a repeater that the ECO stage's clock round adds for slew.
 - Until route-4, `make clock-check` read the flow's constraints with `scan_mode` free, which put clk_core 0.4 ns
