@@ -4,8 +4,8 @@ route-7: leaf clock gates for the free-branch registers that hold in idle (branc
 Route-5's idle figure of 16.6% had 285 free-branch registers among its causes: they hold in both idle cases behind
 load enables that stay low, yet their clock pins and the leaf nets that serve only them drew about 1.5 mW (design
 review C4). Commit 2ce9595 gives them clock gates of their own in the RTL, eleven ``sdlclkp_4`` cells whose enables
-are the registers' load conditions (specification, Clocks). The tree stage in 3496d19 places each gate at the
-middle of its registers, builds a tree below it as a region of the free branch, and splits free-branch regions wider
+are the registers' load conditions, listed in the specification's Clocks section on that branch. The tree stage in
+3496d19 places each gate at the middle of its registers, builds a tree below it as a region of the free branch, and splits free-branch regions wider
 than 2.5 mm of half-perimeter, because the 200 registers left on the free branch span the die from the west pins to
 the north macro row.
 
