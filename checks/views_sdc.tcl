@@ -1,7 +1,7 @@
 # A hand-off SDC read into sta on the netlist without supplies, at one corner. Every message while the netlist, the
 # SDC and the SPEF are read fails it, and so does a command that needs the sign-off tool. With a SPEF, each budget's
-# reference register must lie within VIEWS_SDC_OFFSET_PS of its clock's mean arrival at this corner, since the SDC
-# was resolved with both corners loaded while sign-off resolves each corner alone.
+# reference register must lie within VIEWS_SDC_OFFSET_PS of its clock's mean arrival at this corner, since one
+# register serves both corners while sign-off resolves each corner alone.
 set sdc $::env(VIEWS_SDC)
 set label $::env(VIEWS_LABEL)
 set failures 0

@@ -266,8 +266,16 @@ Checks of the views
        command of the sign-off tool, and each budget's reference register within 10 ps of its clock's mean arrival
      - pass, largest offset 6.5 ps (func, ss, clk_qtr)
 
-The SDCs are resolved with the slow and fast corners loaded together, while sign-off resolves each corner alone and
-may pick other reference registers. The offsets above bound the difference.
+Each mode's SDC is resolved at ss and at ff, one corner a session as sign-off resolves it, and each budget's
+reference register is the register clock pin whose larger offset from its clock's mean arrival over the two corners
+is least (the rule of at_mean_arrival with both corners loaded). Sign-off may still pick other reference registers,
+one corner at a time; the offsets above bound the difference. The SDCs were first resolved with both corners loaded
+together, and with several corners in one session OpenSTA gives a divided clock the slow corner's latency up to its
+divider at the fast corner too. On route-5's database the per-corner resolution (make views) picked the same four
+reference registers as the release views. On route-7's database (branch leaf-gates, not merged) it picked the same
+clk_half register as before, ``u_axi_regs.bvalid_q``, 39.1 ps from the mean at ss and 11.8 ps at ff, and views-check
+failed there: clk_half's 136 register clock pins form two groups with none between 53 ps below the mean and 39 ps
+above it, so no register meets the 10 ps limit. The limit then fails on the tree, not on the resolution.
 
 The fault cases are an abstract without ``VSS``, with ``m_axis_tvalid`` turned into an input and met4 left open; the
 ss model against the ff block; a model with 50 ps more setup on ``adc_valid`` for rising data; an SDC that sources

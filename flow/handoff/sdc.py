@@ -77,6 +77,62 @@ def views(text, source, database):
     return "\n".join(out) + "\n"
 
 
+# REFERENCE PINS
+# Each corner's SDC is resolved in a session of its own. A budget's reference register becomes, for each clock, the
+# register clock pin whose larger offset from the clock's mean arrival over the corners is least, the rule of
+# at_mean_arrival with every corner loaded, and the corners' SDCs must then be the same.
+REFERENCE = re.compile(r"(-clock \[get_clocks \{(\S+)\}\][^\n]*?-reference_pin \[get_pins \{)([^}]+)(\}\])")
+
+
+def pick(pairs):
+    offsets = []
+    for _, offsets_file in pairs:
+        table = {}
+        for line in open(offsets_file):
+            fields = line.split()
+            if len(fields) != 3:
+                fail(f"{offsets_file}: cannot read: {line.strip()}")
+            table.setdefault(fields[0], {})[fields[1]] = float(fields[2])
+        if not table:
+            fail(f"{offsets_file} lists no clock")
+        offsets.append(table)
+    clocks = set(offsets[0])
+    if any(set(table) != clocks for table in offsets):
+        fail("the corners list different clocks")
+    chosen = {}
+    for clock in sorted(clocks):
+        pins = set.intersection(*(set(table[clock]) for table in offsets))
+        if not pins:
+            fail(f"{clock}: no register clock pin is reached rising at every corner")
+        worst = {pin: max(abs(table[clock][pin]) for table in offsets) for pin in pins}
+        chosen[clock] = min(sorted(pins), key=lambda pin: worst[pin])
+        figures = ", ".join(f"{table[clock][chosen[clock]] * 1e12:+.1f} ps" for table in offsets)
+        print(f"sdc: {clock} reference {chosen[clock]}, {figures} from the mean at "
+              f"{', '.join(sdc for sdc, _ in pairs)}", file=sys.stderr)
+    texts = []
+    for sdc, _ in pairs:
+        text = open(sdc).read()
+        seen = set()
+
+        def replace(match):
+            if match.group(2) not in chosen:
+                fail(f"{sdc}: {match.group(2)} has a reference pin but no offsets")
+            seen.add(match.group(2))
+            return match.group(1) + chosen[match.group(2)] + match.group(4)
+
+        text = REFERENCE.sub(replace, text)
+        if seen != clocks:
+            fail(f"{sdc}: reference pins for {sorted(seen)}, offsets for {sorted(clocks)}")
+        texts.append(text)
+    # The library names differ by corner; views() makes them corner-free, and the rest must agree.
+    plain = [re.sub(r"\[get_lib_cells \{\S+/(\S+)\}\]", r"[get_lib_cells {*/\1}]", text) for text in texts]
+    for (sdc, _), text in zip(pairs[1:], plain[1:]):
+        if text != plain[0]:
+            diff = [line for line in text.splitlines() if line not in set(plain[0].splitlines())]
+            fail(f"{sdc} differs from {pairs[0][0]} in more than its reference pins, first: {diff[:1]}")
+    return texts[0]
+
+
 # TIMING MODEL
 # write_timing_model makes arcs only to clocks that enter at a port, so the divided clocks are left out. clk_core
 # then reaches their registers through the divider gates, with the same latency, and each arc counts from the
@@ -120,6 +176,15 @@ def flat(text):
 
 
 if __name__ == "__main__":
+    if sys.argv[1] == "pick":
+        arguments = sys.argv[2:]
+        if len(arguments) < 4 or arguments[-2] != "--out" or len(arguments) % 2:
+            fail("usage: sdc.py pick SDC OFFSETS [SDC OFFSETS ...] --out FILE")
+        files = arguments[:-2]
+        text = pick(list(zip(files[0::2], files[1::2])))
+        with open(arguments[-1], "w") as out:
+            out.write(text)
+        sys.exit(0)
     kind, source = sys.argv[1:3]
     text = open(source).read()
     if kind == "views":

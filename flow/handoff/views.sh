@@ -62,18 +62,24 @@ for corner in $VIEWS_CORNERS; do
 done
 
 # CONSTRAINTS
-# Both modes are resolved with the slow and fast corners loaded, so that each budget's reference register lies
-# near the mean arrival at both.
+# Each mode is resolved at the slow and at the fast corner, one corner a session as sign-off resolves it; each
+# budget's reference register is then the one nearest its clock's mean arrival at both.
 resolve_corners="slow fast"
-resolve_spefs=()
 for corner in $resolve_corners; do
     spef=$out/$name.$(label "$corner").spef
     [ -f "$spef" ] || { echo "views: VIEWS_CORNERS must hold slow and fast, $spef is missing" >&2; exit 1; }
-    resolve_spefs+=("$corner" "$spef")
 done
 for mode in func shift; do
-    run "constraints_$mode" env CORNERS="$resolve_corners" VIEWS_DB="$VIEWS_DB" VIEWS_SPEFS="${resolve_spefs[*]}" \
-        VIEWS_SDC="$PROJECT_DIR/constraints/$mode.sdc" VIEWS_RESOLVED="$work/$mode.sdc" $openroad "$here/constraints.tcl"
+    pairs=()
+    for corner in $resolve_corners; do
+        corner_label=$(label "$corner")
+        run "constraints_${mode}_$corner_label" env CORNERS="$corner" VIEWS_DB="$VIEWS_DB" \
+            VIEWS_SPEF="$out/$name.$corner_label.spef" VIEWS_SDC="$PROJECT_DIR/constraints/$mode.sdc" \
+            VIEWS_RESOLVED="$work/$mode.$corner_label.sdc" VIEWS_OFFSETS="$work/$mode.$corner_label.offsets" \
+            $openroad "$here/constraints.tcl"
+        pairs+=("$work/$mode.$corner_label.sdc" "$work/$mode.$corner_label.offsets")
+    done
+    run "references_$mode" python3 "$here/sdc.py" pick "${pairs[@]}" --out "$work/$mode.sdc"
     python3 "$here/sdc.py" views "$work/$mode.sdc" "constraints/$mode.sdc" "$VIEWS_DB" >"$out/${name}_$mode.sdc"
 done
 python3 "$here/sdc.py" model "$out/${name}_func.sdc" >"$work/model.sdc"
