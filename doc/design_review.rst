@@ -176,9 +176,12 @@ is named by its plusargs (``test=NAME``), and a flow run by its record in runs/.
        (branch leaf-gates, 2ce9595), measured 14.0% on route-7 (9.338 of 66.814 mW after a drained sweep): the edge
        decoder and tracking loop fell from 1.162 to 0.147 mW in idle and the free branch's tree from 2.433 to 1.006
        mW. That build fails sign-off on clock slew (15 pins, 180 ps at tt) and data slew (42 pins), and its
-       regrouped tree (route-8) stopped on global-route congestion, so the gates are not on main. Open.
+       regrouped tree (route-8) stopped on global-route congestion. With a full final global route, three clock
+       rounds and a data-net repair in the ECO stage, route-10 on the branch passes sign-off and measures 14.4%, but
+       misses clk_core's skew (1.073 ns) and the clk_half crossing (0.804 ns) at ss, which main meets, so the gates
+       are not on main. Open.
      - ``make idle-power`` in runs/route-5.rst: 16.6% (11.186 of 67.202 mW), drained 11.183 mW; runs/route-7.rst:
-       14.0% on branch leaf-gates
+       14.0% on branch leaf-gates; runs/route-10.rst: 14.4% (9.596 of 66.773 mW) on branch leaf-gates
    * - C5
      - Shift hold at ff missed by 0.036 ns after routing, and the flow had no stage on the routed block.
      - high

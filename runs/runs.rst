@@ -116,3 +116,21 @@ tree. Area is standard cells and taps. Overflow is from a global-route estimate 
      - 0 (first global route); GRT-0116 on the incremental route
      - not run
      - not read
+   * - `route-9 <route-9.rst>`_ (branch leaf-gates, not merged)
+     - 0a23d8e to the antenna stage, c0ca989 for the ECO stage and sign-off
+     - GDS, ECO stage, sign-off, from a clean clone
+     - +0.646 (extracted, sign-off)
+     - 0
+     - +0.037 (shift, ff)
+     - 0 (final full global route)
+     - 0 (router, drc); 0 antenna nets; 17 pins over the slew limit on two nets
+     - 493,218 (final, with taps)
+   * - `route-10 <route-10.rst>`_ (branch leaf-gates, not merged)
+     - 1601bfd (route-9's block up to the antenna stage)
+     - GDS, ECO stage, sign-off (SIGNOFF PASS), from a clone
+     - +0.656 (extracted, sign-off)
+     - 0
+     - +0.037 (shift, ff)
+     - 0 (final full global route)
+     - 0 (router, drc); 0 antenna nets; 0 pins over the slew limit
+     - 493,389 (final, with taps)

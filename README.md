@@ -88,10 +88,12 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make r
   measured 16.6%, because the placer moved the copies away from the west pins, and was taken out (190be46). Built
   again with the copies moved to the west pins, it measured 20.6%, since each bit then needs two long repeater
   chains to the banks (runs/route-5.rst). A third change, eleven clock gates for the free-branch registers that hold
-  in idle (branch leaf-gates), measured 14.0% (9.338 of 66.814 mW) on route-7, but that build fails sign-off on
-  clock slew (15 register clock pins up to 180 ps at tt) and data slew (42 pins on four nets), and route-8, with the
-  gates' clock pins regrouped behind buffers of their own, stopped on global-route congestion after repair. The
-  gates are therefore not on main, and main's figure stays 16.6% (runs/route-7.rst, runs/route-8.rst). The check
+  in idle (branch leaf-gates), measured 14.0% (9.338 of 66.814 mW) on route-7, whose build failed sign-off on
+  slew. On the branch, route-10 (a full final global route, three clock rounds in the ECO stage and a repair of data
+  nets over their limits) passes sign-off (SIGNOFF PASS, 29 checks) and idle power (14.4%, 9.596 of 66.773 mW after
+  a drained sweep), but misses clk_core's skew (1.073 ns) and the clk_half crossing (0.804 ns) at ss, which main
+  meets, and views-check's 10 ps limit on the clk_qtr reference register (17.2 ps at ss). The gates are therefore
+  not on main, and main's figure stays 16.6% (runs/route-9.rst, runs/route-10.rst). The check
   measures one corner (tt), from zero-delay simulation.
 - Setup at ss has 0.184 ns of margin. Its worst path starts at `u_edge_decoder.u_sweep_sync.stages[1]`, whose clock
   comes through a repeater that the ECO stage's clock round adds for slew.
