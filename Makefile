@@ -134,8 +134,8 @@ power-sources: floorplan
 # CONTINUOUS INTEGRATION
 SIGNOFF_CONFIG = signoff/kclock_resampler.toml
 SIGNOFF_OUT = $(PROJECT_DIR)/build/signoff
-.PHONY: ci ci-function ci-model ci-mtbf ci-flow early
-ci: ci-model ci-function ci-mtbf ci-flow
+.PHONY: ci ci-function ci-model ci-prove ci-mtbf ci-flow early
+ci: ci-model ci-prove ci-function ci-mtbf ci-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/function
@@ -149,6 +149,8 @@ ci-model:
 	@echo "model checks failed on a wrong input, as they must"
 	python3 tests/cases/generate.py > $(PROJECT_DIR)/build/model/generate.log
 	git diff --exit-code --stat -- tb/vectors
+
+ci-prove: prove prove-fault
 
 ci-mtbf:
 	@mkdir -p $(PROJECT_DIR)/build/sync_mtbf
@@ -172,6 +174,7 @@ ci-flow: early
 # BACK END AND OWN CHECKS
 include flow/backend.mk
 include checks/checks.mk
+include checks/prove.mk
 include flow/handoff.mk
 
 # SIGN-OFF

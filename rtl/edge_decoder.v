@@ -1,8 +1,12 @@
-// Fringe edge decoder, timestamp and sweep control on the free clk_core branch.
+// Fringe edge decoder, timestamp and sweep control. Bubble correction, the edge search, the trigger synchronizer and
+// the drop and no-edge events run on the free clk_core branch. Every other register loads only on a taken trigger or
+// while sweep control is out of IDLE, or holds a value that keeps busy high, so it takes the gated branch, whose idle
+// gate is open in those cycles (specification, Clocks; the proof in formal/edge_decoder_gating.sv).
 module edge_decoder #(
     parameter SYNC_STAGES = 2
 ) (
-    input             clk,
+    input             clk,                   // gated clk_core branch
+    input             clk_free,
     input             rst_n,
 
     // input stage
@@ -67,7 +71,7 @@ assign above = {phase[31], phase[31:1]};      // bit 31 sees itself twice, so it
 assign corrected = (below & phase) | (below & above) | (phase & above);
 assign rising = corrected & ~{corrected[30:0], previous_bit};
 
-always @(posedge clk or negedge rst_n)
+always @(posedge clk_free or negedge rst_n)
     if (!rst_n)
         previous_bit <= 1'b1;
     else if (word_valid)
@@ -121,12 +125,12 @@ reg  trigger_level_delayed;                   // no reset: an edge is only seen 
 sync_cell #(
     .STAGES (SYNC_STAGES)
 ) u_sweep_sync (
-    .clk      (clk),
+    .clk      (clk_free),
     .async_in (sweep_trig),
     .sync_out (trigger_level)
 );
 
-always @(posedge clk)
+always @(posedge clk_free)
     trigger_level_delayed <= trigger_level;
 
 assign trigger_taken = cfg_enable & trigger_level & ~trigger_level_delayed;
@@ -307,17 +311,23 @@ always @(posedge clk)
 assign busy = edge_sample | edge_short;
 
 // STATUS EVENTS
-always @(posedge clk or negedge rst_n)
+// A drop can come in IDLE, and the no-edge event of a timeout comes after the return to IDLE, so both run free
+always @(posedge clk_free or negedge rst_n)
     if (!rst_n) begin
         drop_event <= 1'b0;
-        line_end_event <= 1'b0;
-        short_line_event <= 1'b0;
         no_edge_event <= 1'b0;
     end else begin
         drop_event <= edge_found & edge_multiple;
+        no_edge_event <= (line_start & ~measure_ok) | sweep_timeout;
+    end
+
+always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+        line_end_event <= 1'b0;
+        short_line_event <= 1'b0;
+    end else begin
         line_end_event <= line_full | short_end;
         short_line_event <= short_end;
-        no_edge_event <= (line_start & ~measure_ok) | sweep_timeout;
     end
 
 endmodule

@@ -190,7 +190,8 @@ wire        short_line_event;
 wire        no_edge_event;
 
 edge_decoder u_edge_decoder (
-    .clk                (clk_free),
+    .clk                (clk_gated),
+    .clk_free           (clk_free),
     .rst_n              (core_rst_sync_n),
     .word_valid         (word_valid),
     .phase              (phase),
