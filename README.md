@@ -48,8 +48,9 @@ limit at ss and idle power. The RTL is frozen at c718fbc.
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` from it is signed off.
-It also needs OpenROAD-flow-scripts with OpenROAD and Yosys, the sky130A PDK with its SRAM macros under `$PDK_ROOT`,
-Verilator, Icarus Verilog, ngspice, KLayout, Python 3 with NumPy, and make.
+It also needs OpenROAD-flow-scripts with OpenROAD and Yosys, SymbiYosys with Yices for the clock gating proofs, the
+sky130A PDK with its SRAM macros under `$PDK_ROOT`, Verilator, Icarus Verilog, ngspice, KLayout, Python 3 with NumPy,
+and make.
 
 ## Test
 
@@ -58,7 +59,7 @@ make ci
 ```
 
 This runs `signoff run signoff/kclock_resampler.toml --only lock,design,bench,coverage,mutants`, the model's own
-checks, the flow from synthesis through global and detailed placement, `signoff run --early` on the placed database,
+checks, the clock gating proofs with their fault cases (`make prove prove-fault`), the flow from synthesis through global and detailed placement, `signoff run --early` on the placed database,
 the floorplan and scan target check with its fault cases, a comparison of the committed IR feed points with the
 grid, and the four-state and scan shift simulations with their fault cases. `.ci/run` installs what it needs and
 calls it.
