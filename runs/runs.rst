@@ -5,6 +5,10 @@ Every flow run that decided something, newest last. Timing is at ss 1.60 V 100 C
 hold, with scan flops, clock gates, 5% OCV and the specification's uncertainty, and with ideal clocks before the clock
 tree. Area is standard cells and taps. Overflow is from a global-route estimate at placement.
 
+Runs marked with a branch were built on a branch that was never merged. Those branches (tree-func, idle-parity and
+leaf-gates) and the commits on them that the records name are not in this repository, which keeps main only; their
+records stand for what ran, and cannot be rebuilt from here.
+
 .. list-table::
    :header-rows: 1
 
