@@ -83,30 +83,28 @@ if {$::env(ROUTE_STEP) eq "global"} {
     trim_leaves clock_retrim [trim_target 98 $::env(CLOCK_TRIM_WINDOW)] global_routing
 
     # REPAIR ON GLOBAL ROUTES
-    # Repair reads the global routes, with placement estimates for the nets that it makes, and the placement is then
-    # routed again in full. Incremental routing during repair stopped one build (route-12) with GRT-0228, an edge
-    # usage of 65535 against a limit of 3000, which looks like a count that went below zero; a full route of the placement
-    # takes about a minute and a half.
     estimate_parasitics -global_routing
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
+    global_route -start_incremental
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10000
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
     set_placement_padding -masters $tie_master -left 1 -right 1
     detailed_placement
-    global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt_repair_congestion.rpt
+    global_route -end_incremental -congestion_report_file $reports/5_1_grt_incremental_congestion.rpt
 
     # ANTENNAS
     # The diodes load nets that repair has already sized, so the drivers and the timing are repaired again after them.
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
     estimate_parasitics -global_routing
+    global_route -start_incremental
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10000
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
     set_placement_padding -masters $tie_master -left 1 -right 1
     detailed_placement
-    global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt_antenna_congestion.rpt
+    global_route -end_incremental -congestion_report_file $reports/5_1_grt_antenna_congestion.rpt
     report_antennas 5_1_grt
     check_placement -verbose
 
