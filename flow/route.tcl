@@ -104,13 +104,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
     set_placement_padding -masters $tie_master -left 1 -right 1
     detailed_placement
-    global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_grt_antenna_congestion.rpt
-
-    # FINAL ROUTE
-    # The incremental route after the antenna round can end congested where a full route of the same placement does
-    # not (GRT-0116 in route-12's third build), so the final placement is routed once more in full. No repair follows,
-    # and the antenna stage after detailed routing repairs what this route leaves.
-    global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt_final_congestion.rpt
+    global_route -end_incremental -congestion_report_file $reports/5_1_grt_antenna_congestion.rpt
     report_antennas 5_1_grt
     check_placement -verbose
 
