@@ -446,12 +446,11 @@ its leaves.
 
 The tree is built by the flow's own script on the placed block:
 
-- The root mux stays at the clk_core pin. The free, gated and clk_half gates sit on the rows just above and below it.
+- The root mux stays at the clk_core pin. The free, gated, status and clk_half gates sit on the rows just above and
+  below it.
   The clk_qtr gate sits at the middle of its sinks at the east edge, with a trunk of repeaters ahead of it, because
   its enable also feeds the packer there and must meet the gate's setup against a gate clock that is otherwise
-  5 ns earlier than the leaves that launch the enable. The status gate sits at the middle of its sinks at the north
-  edge in the same way, since its enable gathers the status events and the AXI clear strobes; at the pin it missed
-  setup by 0.55 ns on global routes (route-12's first build).
+  5 ns earlier than the leaves that launch the enable.
 - The SRAM clock pins are taken off before the trees are built and joined afterwards to the nearest leaf of their
   branch.
 - Each branch is split at medians into regions of at most 400 sinks (two for the free branch, eight for the gated

@@ -23,25 +23,20 @@ foreach {branch rows} {free 1 core -1 half 2 qtr -2 status 3} {
 
 # The clk_qtr gate goes to the middle of its sinks at the east edge instead, with the trunk ahead of it. Its enable
 # also feeds the packer there, and with the gate at the pin the enable crossed the die into a gate clocked 5 ns
-# before the leaves that launch it (1.8 ns short of setup). The status gate goes to the middle of its sinks at the
-# north edge for the same reason: its enable comes from the status events and the AXI clear strobes, and with the
-# gate at the pin it missed setup by 0.55 ns on global routes (route-12's first build).
+# before the leaves that launch it (1.8 ns short of setup).
 set boxes [tree_blockages]
-set far_gates {qtr clk_qtr status clk_status}
-foreach {branch root} $far_gates {
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [[$block findNet $root] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [$iterm getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
-        incr count
-    }
-    lassign [tree_legal $boxes [expr {$sum_x / $count}] [expr {$sum_y / $count}]] far_x far_y
-    [gate_inst $branch] setLocation [expr {$far_x - 20 * $dbu}] $far_y
+set sum_x 0
+set sum_y 0
+set count 0
+foreach iterm [[$block findNet clk_qtr] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
 }
+lassign [tree_legal $boxes [expr {$sum_x / $count}] [expr {$sum_y / $count}]] qtr_x qtr_y
+[gate_inst qtr] setLocation [expr {$qtr_x - 20 * $dbu}] $qtr_y
 
 # Tie cells and buffers that serve only the gates follow them.
 foreach {branch root} $branches {
@@ -80,13 +75,11 @@ foreach {branch root} $branches {
     [gate_inst $branch] setPlacementStatus FIRM
 }
 
-# Repeaters from the mux to the clk_qtr and status gates
+# Repeaters from the mux to the clk_qtr gate
 lassign [[$mux findITerm X] getAvgXY] found from_x from_y
-foreach {branch root} $far_gates {
-    lassign [[[gate_inst $branch] findITerm CLK] getAvgXY] found to_x to_y
-    lassign [add_trunk $boxes $from_x $from_y $to_x $to_y [gate_inst $branch] CLK ${root}_root_] count length
-    puts [format "%s gate: trunk of %d repeaters over %.0f um" $root $count [expr {double($length) / $dbu}]]
-}
+lassign [[[gate_inst qtr] findITerm CLK] getAvgXY] found to_x to_y
+lassign [add_trunk $boxes $from_x $from_y $to_x $to_y [gate_inst qtr] CLK clk_qtr_root_] count length
+puts [format "clk_qtr gate: trunk of %d repeaters over %.0f um" $count [expr {double($length) / $dbu}]]
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
 
@@ -286,9 +279,7 @@ foreach {branch root} $branches {
     }
 }
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match {clock_balance_*} $name] || [string match {clk_qtr_root_*} $name]
-        || [string match {clk_status_root_*} $name]} {
+    if {[string match {clock_balance_*} [$inst getName]] || [string match {clk_qtr_root_*} [$inst getName]]} {
         if {[$inst isFixed]} continue
         $inst setPlacementStatus FIRM
         incr held
