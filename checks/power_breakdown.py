@@ -4,9 +4,8 @@ from collections import Counter, defaultdict
 
 GROUPS = ("Clock", "Sequential", "Combinational")
 BRANCHES = {"u_clock_control.u_gate_free.u_cell": "free", "u_clock_control.u_gate_core.u_cell": "core",
-            "u_clock_control.u_gate_status.u_cell": "status", "u_clock_control.u_gate_half.u_cell": "half",
-            "u_clock_control.u_gate_qtr.u_cell": "qtr"}
-COLUMNS = ("free", "core", "status", "half", "qtr", "shared")
+            "u_clock_control.u_gate_half.u_cell": "half", "u_clock_control.u_gate_qtr.u_cell": "qtr"}
+COLUMNS = ("free", "core", "half", "qtr", "shared")
 ROOT_MUX = "u_clock_control.u_root_mux."
 PARTS = ("root mux and gates", "trunks and taps", "balance chains", "leaf trims", "tree builder buffers",
          "tree builder dummy loads", "other clock cells")

@@ -1,41 +1,31 @@
-# Clock gating proofs (formal/*_gating.sv say what each shows): the edge decoder's registers on the gated branch,
-# and the tracking loop's status registers on the status branch. Each proof names the registers on its gated clock
-# port, so the target first counts the flip-flop cells on that port and fails if a register was added that the
-# proof does not name. The fault target runs each proof on a copy of the RTL with a register that may change while
-# its gate is closed, and passes only if both proofs fail there. sby takes the proof's file paths from the folder
-# that it runs in.
+# Clock gating proof of the edge decoder (formal/edge_decoder_gating.sv says what it shows). The proof names each
+# register on the decoder's gated clock port, so the target first counts the flip-flop cells on that port and fails
+# if a register was added that the proof does not name. The fault target runs the proof on a copy of the RTL whose
+# sweep configuration loads outside the gate's enable, and passes only if the proof fails there. sby takes the
+# proof's file paths from the folder that it runs in.
 # Included ahead of the main targets, this file must not change the default goal.
 PROVE_OUT = $(PROJECT_DIR)/build/formal
-# proof, module, gated port, registers on it, RTL files, bad-input script
-PROVES = edge_decoder_gating:edge_decoder:clk:26:edge_decoder.v,sync_cell.v:prove_load_on_level \
-         tracking_loop_gating:tracking_loop:clk_status:4:tracking_loop.v:prove_status_no_events
+PROVE_REGISTERS = 26
 
 .PHONY: prove prove-fault
 prove:
 	@mkdir -p $(PROVE_OUT)
-	@for entry in $(PROVES); do \
-	    set -- $$(echo $$entry | tr : ' '); proof=$$1; module=$$2; port=$$3; count=$$4; files=$$5; fault=$$6; \
-	    sources=$$(echo $$files | sed 's#\([^,]*\)#rtl/\1#g; s#,# #g'); \
-	    yosys -q -l $(PROVE_OUT)/$$proof.count.log -p "read_slang $$sources --top $$module; proc; \
-	        select -assert-count $$count w:$$port %co:+[CLK] t:\$$*dff %i" > /dev/null \
-	        || { echo "prove: $$module has not $$count flip-flop cells on $$port, as $$proof names"; exit 1; }; \
-	    ( cd formal && sby -f -d $(PROVE_OUT)/$$proof $$proof.sby > $(PROVE_OUT)/$$proof.log 2>&1 ); \
-	    tail -1 $(PROVE_OUT)/$$proof.log; \
-	    grep -q "DONE (PASS" $(PROVE_OUT)/$$proof.log || { tail -20 $(PROVE_OUT)/$$proof.log; exit 1; }; \
-	done
+	yosys -q -l $(PROVE_OUT)/count.log -p "read_slang rtl/edge_decoder.v rtl/sync_cell.v --top edge_decoder; proc; \
+	    select -assert-count $(PROVE_REGISTERS) w:clk %co:+[CLK] t:\$$*dff %i" > /dev/null
+	cd formal && sby -f -d $(PROVE_OUT)/edge_decoder_gating edge_decoder_gating.sby > $(PROVE_OUT)/prove.log 2>&1 \
+	    || { tail -20 $(PROVE_OUT)/prove.log; exit 1; }
+	@tail -1 $(PROVE_OUT)/prove.log
+	@grep -q "DONE (PASS" $(PROVE_OUT)/prove.log
 
 prove-fault:
-	@for entry in $(PROVES); do \
-	    set -- $$(echo $$entry | tr : ' '); proof=$$1; module=$$2; port=$$3; count=$$4; files=$$5; fault=$$6; \
-	    out=$(PROVE_OUT)/fault/$$proof; \
-	    rm -rf $$out && mkdir -p $$out/rtl $$out/formal; \
-	    for file in $$(echo $$files | tr , ' '); do cp rtl/$$file $$out/rtl/; done; \
-	    cp formal/$$proof.sv formal/$$proof.sby $$out/formal/; \
-	    python3 tests/cases/$$fault.py rtl/$$module.v $$out/rtl/$$module.v || exit 1; \
-	    if ( cd $$out/formal && sby -f -d $$out/run $$proof.sby > $$out/prove.log 2>&1 ); then \
-	        echo "prove-fault: $$proof passed on a bad input"; exit 1; fi; \
-	    grep -q "DONE (FAIL" $$out/prove.log \
-	        || { tail -5 $$out/prove.log; echo "prove-fault: $$proof did not run to a failure"; exit 1; }; \
-	    grep "failed assertion" $$out/prove.log | head -1; \
-	done
-	@echo "prove-fault: both proofs failed on their bad inputs, as they must"
+	@rm -rf $(PROVE_OUT)/fault && mkdir -p $(PROVE_OUT)/fault/rtl $(PROVE_OUT)/fault/formal
+	cp rtl/sync_cell.v $(PROVE_OUT)/fault/rtl/
+	cp formal/edge_decoder_gating.sv formal/edge_decoder_gating.sby $(PROVE_OUT)/fault/formal/
+	python3 tests/cases/prove_load_on_level.py rtl/edge_decoder.v $(PROVE_OUT)/fault/rtl/edge_decoder.v
+	@if cd $(PROVE_OUT)/fault/formal && sby -f -d $(PROVE_OUT)/fault/run edge_decoder_gating.sby \
+	    > $(PROVE_OUT)/fault/prove.log 2>&1; then \
+	    echo "prove-fault: the proof passed on a decoder that loads outside the gate's enable"; exit 1; fi
+	@grep -q "DONE (FAIL" $(PROVE_OUT)/fault/prove.log \
+	    || { tail -5 $(PROVE_OUT)/fault/prove.log; echo "prove-fault: the proof did not run to a failure"; exit 1; }
+	@grep "failed assertion" $(PROVE_OUT)/fault/prove.log | head -1
+	@echo "prove-fault: the proof failed on the bad input, as it must"

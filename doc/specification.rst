@@ -29,8 +29,8 @@ Units
      - clk_core, free
      - bubble correction, rising-edge search, timestamp less the active delay, trigger synchronizer and sweep control
    * - ``tracking_loop``
-     - clk_core, gated (loop) and status (status bits, counters and their clear strobes)
-     - second-order loop recursion, read position, status bits and counters
+     - clk_core, gated
+     - second-order loop recursion, read position
    * - ``history``
      - clk_core, free (write) and gated (read)
      - write pointer, fill counter, read-position clamp, bank split, eight SRAM wrappers, read data registers, window
@@ -51,9 +51,7 @@ Units
      -
      - ``sram_256x32``, ``clock_gate``, ``clock_mux``, ``sync_cell``, ``reset_sync``
 
-Status counters sit on clk_core next to the events they count, and are read over the register file. They run on a
-branch of their own behind the status gate, which opens only after a cycle with a status event, a count event or a
-clear strobe (see Clocks).
+Status counters sit on clk_core next to the events they count, and are read over the register file.
 
 Pipeline
 --------
@@ -274,9 +272,9 @@ Clocks
      - 0.4 / 0.05 ns
 
 The requirements give no setup uncertainty for scan_clk, so we take clk_core's. The root mux selects clk_core or
-scan_clk. Five ``sdlclkp`` gates follow it: one always open for the free clk_core branch, the idle gate for the gated
-branch, the status gate for the status branch, and the two divider gates. Every clock therefore passes one mux and one
-gate before its tree, and the rising edges of all three functional clocks coincide. clk_half and clk_qtr are generated clocks on the divider gates' outputs
+scan_clk. Four ``sdlclkp`` gates follow it: one always open for the free clk_core branch, the idle gate for the gated
+branch, and the two divider gates. Every clock therefore passes one mux and one gate before its tree, and the rising
+edges of all three functional clocks coincide. clk_half and clk_qtr are generated clocks on the divider gates' outputs
 (edges 1, 2, 5 and 1, 2, 9 of clk_core). All three are timed as one synchronous group, with no multicycle path.
 
 *Divider.* A 2-bit counter on the free branch enables the divider gates. Neither it nor the ``div_sync`` register has
@@ -286,34 +284,11 @@ they repeat every 2 and 4 cycles. No edge is moved earlier, so a clk_qtr period 
 and a clk_half period to 3. A restart is aligned when *E0* is a clk_qtr edge. It then changes nothing, and otherwise it
 sets ``STATUS.DIVIDER_RESTART``. Until the first pulse after power-up the divided clocks have no defined phase.
 
-*Idle.* The idle gate stops sweep control's registers, the loop, the read side, the interpolators and the clk_core
-side of the packer when sweep control is IDLE, the pipeline holds no k-sample or line end, the packer queue is empty
-and ``tvalid`` is low. The clk_qtr gate also closes then, but only after a clk_qtr edge has cleared ``tvalid``. The
-trigger opens both gates in the cycle in which it is taken. The dividers, clk_half, the input stage, the write path
-and the wake logic keep running, so the history keeps recording and the next sweep can reach back by the full delay.
-Of sweep control, the trigger synchronizer, the previous-phase bit, and the drop and no-edge event registers keep
-running: a drop can come in IDLE, and the no-edge event of a timeout is registered at the edge that returns sweep
-control to IDLE.
-
-*Sweep control on the gated branch.* The other 26 registers of the edge decoder (194 flip-flops: the sweep
-configuration, the active and measured delays, the state, the interval, sample and quiet counters, the history marker,
-the timestamp stage and the line end events) are on the gated branch. Each of them loads only on a taken trigger or
-while sweep control is out of IDLE, or holds a value that keeps the decoder's ``busy`` high, and the idle gate's
-enable takes ``sweep_active``, ``trigger_taken`` and ``busy``. So in a cycle in which the gate is closed, none of them
-would change if it were clocked, and stopping its clock changes nothing. ``make prove`` shows this by k-induction on
-the decoder with both clock ports on one clock (formal/edge_decoder_gating.sv), and counts the flip-flops on the
-gated port against the proof's list; ``make prove-fault`` sees the proof fail on a copy that loads the configuration
-on the trigger level. The reason for this change after the RTL freeze is the idle breakdown of design review C4:
-these registers held in idle but were clocked every cycle on the free branch.
-
-*Status branch.* The tracking loop's status bits and six counters, and the registers that delay the three status and
-six counter clear strobes to find their first cycle, are on the status branch (108 flip-flops). Its gate's enable,
-``status_busy``, is high while a clear strobe or its delayed copy, a status event or a count event is high; in any
-other cycle none of these registers would change. So the branch runs only in the cycles after a status event or an
-AXI clear, and is stopped in idle and through most of a sweep. ``make prove`` shows this for these registers as for
-the decoder (formal/tracking_loop_gating.sv), and ``make prove-fault`` sees the proof fail on a copy whose enable
-leaves out the count events. Both proofs run in ``make ci``. The reason is the same idle breakdown: the status
-registers held in idle on the free branch.
+*Idle.* The idle gate stops the loop, the read side, the interpolators and the clk_core side of the packer when sweep
+control is IDLE, the pipeline holds no k-sample or line end, the packer queue is empty and ``tvalid`` is low. The
+clk_qtr gate also closes then, but only after a clk_qtr edge has cleared ``tvalid``. The trigger opens both gates in
+the cycle in which it is taken. The dividers, clk_half, the input stage, sweep control, the write path and the wake
+logic keep running, so the history keeps recording and the next sweep can reach back by the full delay.
 
 The idle gate passes no clk_core edge after the edge at which the last of these conditions comes true. After a line,
 that is the clk_qtr edge that clears ``tvalid`` behind the line's last beat, and the clk_qtr gate passes no edge after
@@ -446,15 +421,14 @@ its leaves.
 
 The tree is built by the flow's own script on the placed block:
 
-- The root mux stays at the clk_core pin. The free, gated, status and clk_half gates sit on the rows just above and
-  below it.
+- The root mux stays at the clk_core pin. The free, gated and clk_half gates sit on the rows just above and below it.
   The clk_qtr gate sits at the middle of its sinks at the east edge, with a trunk of repeaters ahead of it, because
   its enable also feeds the packer there and must meet the gate's setup against a gate clock that is otherwise
   5 ns earlier than the leaves that launch the enable.
 - The SRAM clock pins are taken off before the trees are built and joined afterwards to the nearest leaf of their
   branch.
 - Each branch is split at medians into regions of at most 400 sinks (two for the free branch, eight for the gated
-  branch, one each for the status branch, clk_half and clk_qtr). Each region has a buf_16 tap at the middle of its sinks and a trunk of
+  branch, one each for clk_half and clk_qtr). Each region has a buf_16 tap at the middle of its sinks and a trunk of
   clkbuf_16 repeaters, one every 650 um, from its gate. The tree builder makes the tree below each tap, with
   clusters of at most 30 sinks within 100 um.
 - Delay cells line the regions up to the latest one: the part that all regions of a branch need goes ahead of its
@@ -608,10 +582,3 @@ placement into a band 120 um wide at the west pins, since an inclusive placement
 diverge. Idle then came to 20.6% (14.534 of 70.606 mW), because each bit needs two long repeater chains to the banks,
 one from each copy, and 2,279 long-wire repeaters against route-5's 1,298 cost more than the halved toggle rate saved
 (runs/route-5.rst). The change stays out.
-
-A third change gave the free-branch registers that hold in idle eleven clock gates of their own near their leaves
-(runs/route-7.rst to runs/route-10.rst). It met the idle target, but with the gates' own branches clk_core's skew at
-ss came out at 1.073 ns (route-10), and it was not merged. The fourth change, described under Clocks, moves the same registers to
-branches that already exist or start at the root: the edge decoder's registers to the gated branch, and the status
-registers to a fifth root gate of their own, each behind an enable that a proof shows to cover every change of
-those registers.

@@ -7,15 +7,15 @@ scale_wire_capacitance 1.15
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tie_master [lindex $::env(TIELO_CELL_AND_PORT) 0]
-set branches {free clk_free core clk_gated status clk_status half clk_half qtr clk_qtr}
+set branches {free clk_free core clk_gated half clk_half qtr clk_qtr}
 
 # CLOCK ROOT
-# The root mux stays at the clk_core pin, and the five gates are stacked on the rows just above and below it,
+# The root mux stays at the clk_core pin, and the four gates are stacked on the rows just above and below it,
 # so that every branch starts at the west edge with the same short root net.
 set mux [$block findInst u_clock_control.u_root_mux.u_cell]
 lassign [$mux getLocation] mux_x mux_y
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach {branch rows} {free 1 core -1 half 2 qtr -2 status 3} {
+foreach {branch rows} {free 1 core -1 half 2 qtr -2} {
     set gate [gate_inst $branch]
     $gate setLocation $mux_x [expr {$mux_y + $rows * $row_height}]
     $gate setPlacementStatus PLACED

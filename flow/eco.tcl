@@ -649,8 +649,8 @@ proc restore_arrivals {extracted before owner windows} {
 # The tree stage reads the constraints with scan_mode free, so that repair sees the scan paths, and OpenSTA then
 # times clk_core through the root mux 0.405 ns later at ss than with the functional mode's case analysis, while the
 # divided clocks keep their latency. The tree balanced the divided branches to that later clk_core, so sign-off saw
-# the crossings 0.4 ns apart. The free, gated and status branches get clkbuf_2 delay cells ahead of their gates for
-# the difference, measured here at the gated branch's gate.
+# the crossings 0.4 ns apart. The free and gated branches get clkbuf_2 delay cells ahead of their gates for the
+# difference, measured here at the gated branch's gate.
 proc root_offset {} {
     set pin [get_pins u_clock_control.u_gate_core.u_cell/CLK]
     set held [get_property $pin arrival_max_rise]
@@ -684,9 +684,9 @@ proc root_load {iterm} {
     }
 }
 
-# One chain feeds the three clk_core gates, so that their branches gain the same delay: a chain ahead of each of two
-# gates gave them 0.64 and 0.57 ns for three cells on route-3's block, and clk_core's skew rose by the difference. The
-# cells take about 0.2 ns each at a gate's clock pin, so the count is rounded down.
+# One chain feeds both gates, so that the two branches gain the same delay: a chain ahead of each gate gave them
+# 0.64 and 0.57 ns for three cells on route-3's block, and clk_core's skew rose by the difference. The cells take
+# about 0.2 ns each at a gate's clock pin, so the count is rounded down.
 proc delay_core_branches {offset} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -694,15 +694,14 @@ proc delay_core_branches {offset} {
     set pins {}
     set sum_x 0
     set sum_y 0
-    foreach gate {u_gate_core u_gate_free u_gate_status} {
+    foreach gate {u_gate_core u_gate_free} {
         set name u_clock_control.$gate.u_cell
         lappend pins [root_load [[$block findInst $name] findITerm CLK]]
         lassign [[$block findInst $name] getLocation] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
     }
-    set gates [llength $pins]
-    set location [list [expr {$sum_x / double($gates) / $dbu}] [expr {$sum_y / double($gates) / $dbu}]]
+    set location [list [expr {$sum_x / 2.0 / $dbu}] [expr {$sum_y / 2.0 / $dbu}]]
     for {set index 0} {$index < $cells} {incr index} {
         set root [free_index eco_clock_root eco_clock_root_net $index]
         insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins $pins \
@@ -715,7 +714,7 @@ proc delay_core_branches {offset} {
             }
         }
     }
-    puts [format "clk_core branches: %d delay cells ahead of the free, gated and status branches' gates for %.3f ns" \
+    puts [format "clk_core branches: %d delay cells ahead of the free and gated branches' gates for %.3f ns" \
         $cells $offset]
 }
 

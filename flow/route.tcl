@@ -78,7 +78,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     # up to a window under the late end, which the latest 2% of the sinks are left out of. A window of 0.35 ns left
     # clk_core at 0.60 ns of skew on global routes.
     estimate_parasitics -global_routing
-    set branches {free clk_free core clk_gated status clk_status half clk_half qtr clk_qtr}
+    set branches {free clk_free core clk_gated half clk_half qtr clk_qtr}
     report_branches "branch arrivals at ss on global routes"
     trim_leaves clock_retrim [trim_target 98 $::env(CLOCK_TRIM_WINDOW)] global_routing
 

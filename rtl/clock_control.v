@@ -1,4 +1,4 @@
-// Root scan mux, clock dividers, idle and status gates and wake logic.
+// Root scan mux, clock dividers, idle gate and wake logic.
 module clock_control (
     input  clk_core,
     input  scan_clk,
@@ -11,10 +11,8 @@ module clock_control (
     input  pipeline_busy,
     input  interp_in_valid,
     input  interp_out_valid,
-    input  status_busy,
     output clk_free,
     output clk_gated,
-    output clk_status,
     output clk_half,
     output clk_qtr,
     output qtr_edge,
@@ -76,15 +74,6 @@ clock_gate u_gate_core (
     .enable    (active),
     .scan_en   (scan_en),
     .gated_clk (clk_gated)
-);
-
-// The status branch carries the status bits and counters and their clear strobes' registers, and runs only in the
-// cycles after one in which one of them may change.
-clock_gate u_gate_status (
-    .clk       (root_clk),
-    .enable    (status_busy),
-    .scan_en   (scan_en),
-    .gated_clk (clk_status)
 );
 
 clock_gate u_gate_half (

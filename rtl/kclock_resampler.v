@@ -51,7 +51,6 @@ assign scan_out = 8'd0;
 // CLOCKS AND RESETS
 wire clk_free;
 wire clk_gated;
-wire clk_status;
 wire clk_half;
 wire clk_qtr;
 wire qtr_edge;
@@ -241,11 +240,10 @@ wire        overflow_event;
 wire        clamp_event;
 wire        overrange_event;
 wire        marker_event;
-wire        status_busy;
 
 tracking_loop u_tracking_loop (
     .clk              (clk_gated),
-    .clk_status       (clk_status),
+    .clk_free         (clk_free),
     .rst_n            (core_rst_sync_n),
     .edge_sample      (edge_sample),
     .edge_seed        (edge_seed),
@@ -279,8 +277,7 @@ tracking_loop u_tracking_loop (
     .short_line_count (short_line_count),
     .overrange_count  (overrange_count),
     .marker_count     (marker_count),
-    .line_count       (line_count),
-    .status_busy      (status_busy)
+    .line_count       (line_count)
 );
 
 // HISTORY
@@ -386,10 +383,8 @@ clock_control u_clock_control (
     .pipeline_busy    (decoder_busy | loop_busy | history_busy | packer_busy),
     .interp_in_valid  (window_valid),
     .interp_out_valid (interp_valid),
-    .status_busy      (status_busy),
     .clk_free         (clk_free),
     .clk_gated        (clk_gated),
-    .clk_status       (clk_status),
     .clk_half         (clk_half),
     .clk_qtr          (clk_qtr),
     .qtr_edge         (qtr_edge),

@@ -1,7 +1,7 @@
 // Second-order tracking loop from edge timestamps to read positions, with the core status registers.
 module tracking_loop (
     input             clk,                 // gated clk_core branch
-    input             clk_status,          // status clk_core branch, open while status_busy is high
+    input             clk_free,
     input             rst_n,
 
     // timestamp stage
@@ -43,8 +43,7 @@ module tracking_loop (
     output     [15:0] short_line_count,
     output     [15:0] overrange_count,
     output     [15:0] marker_count,
-    output     [15:0] line_count,
-    output            status_busy          // enable of the status branch's gate
+    output     [15:0] line_count
 );
 
 // LOOP INPUT
@@ -180,16 +179,13 @@ always @(posedge clk)
 assign busy = loop_sample | loop_short | position_sample | position_short;
 
 // STATUS CLEARS
-// Each clk_half strobe lasts two clk_core cycles, so only its first cycle clears. The clear and status registers run
-// on the status branch, whose gate opens at an edge only after a cycle with status_busy high: then a strobe, its
-// delayed copy, a status event or a count event is high, and in any other cycle none of them would change
-// (specification, Clocks; the proof in formal/tracking_loop_gating.sv).
+// Each clk_half strobe lasts two clk_core cycles, so only its first cycle clears
 reg  [2:0] status_clear_delayed;
 reg  [5:0] counter_clear_delayed;
 wire [2:0] status_clear_pulse;
 wire [5:0] counter_clear_pulse;
 
-always @(posedge clk_status or negedge rst_n)
+always @(posedge clk_free or negedge rst_n)
     if (!rst_n) begin
         status_clear_delayed <= 3'd0;
         counter_clear_delayed <= 6'd0;
@@ -208,7 +204,7 @@ integer    bit_index;
 
 assign status_event = {overflow_event, restart_event, no_edge_event};
 
-always @(posedge clk_status or negedge rst_n)
+always @(posedge clk_free or negedge rst_n)
     if (!rst_n)
         status_bits <= 3'd0;
     else
@@ -227,7 +223,7 @@ integer     counter_index;
 
 assign count_event = {line_end_event, marker_event, overrange_event, short_line_event, drop_event, clamp_event};
 
-always @(posedge clk_status or negedge rst_n)
+always @(posedge clk_free or negedge rst_n)
     if (!rst_n)
         counters <= 96'd0;
     else
@@ -236,8 +232,6 @@ always @(posedge clk_status or negedge rst_n)
                 counters[16*counter_index +: 16] <= {15'd0, count_event[counter_index]};
             else if (count_event[counter_index] && counters[16*counter_index +: 16] != 16'hFFFF)
                 counters[16*counter_index +: 16] <= counters[16*counter_index +: 16] + 16'd1;
-
-assign status_busy = |{status_clear, status_clear_delayed, counter_clear, counter_clear_delayed, status_event, count_event};
 
 assign clamp_count = counters[15:0];
 assign drop_count = counters[31:16];
