@@ -26,7 +26,8 @@ Units
      - clk_core, free
      - input registers for samples, phase word, valid and ``div_sync``, at the west pins
    * - ``edge_decoder``
-     - clk_core, free
+     - clk_core, free (bubble correction, edge search, trigger synchronizer, drop and no-edge events) and gated
+       (the rest)
      - bubble correction, rising-edge search, timestamp less the active delay, trigger synchronizer and sweep control
    * - ``tracking_loop``
      - clk_core, gated
@@ -117,8 +118,11 @@ where *D* is the active delay in whole samples.
 Sweep control
 -------------
 
-Sweep control runs on the free clock, so no trigger or edge is lost while the gated branch is stopped. It has three
-states: IDLE, WAIT (the trigger has been seen, the line has not started) and LINE.
+Sweep control sees every trigger and edge while the gated branch is stopped: the trigger synchronizer, bubble
+correction and the edge search run on the free clock, and a taken trigger opens the idle gate in the same cycle. Its
+registers load only on a taken trigger or while the state is not IDLE, or hold a value that keeps the decoder busy,
+so they sit on the gated branch and stop in idle (see Clocks). It has three states: IDLE, WAIT (the trigger has been
+seen, the line has not started) and LINE.
 
 *Trigger.* ``sweep_trig`` passes a synchronizer of *S* = 2 flip-flops on clk_core (section Trigger synchronizer).
 If stage 1 first samples it high at edge *j*, the trigger is taken at edge *m = j + S*, on the rising edge of the
@@ -284,11 +288,25 @@ they repeat every 2 and 4 cycles. No edge is moved earlier, so a clk_qtr period 
 and a clk_half period to 3. A restart is aligned when *E0* is a clk_qtr edge. It then changes nothing, and otherwise it
 sets ``STATUS.DIVIDER_RESTART``. Until the first pulse after power-up the divided clocks have no defined phase.
 
-*Idle.* The idle gate stops the loop, the read side, the interpolators and the clk_core side of the packer when sweep
-control is IDLE, the pipeline holds no k-sample or line end, the packer queue is empty and ``tvalid`` is low. The
-clk_qtr gate also closes then, but only after a clk_qtr edge has cleared ``tvalid``. The trigger opens both gates in
-the cycle in which it is taken. The dividers, clk_half, the input stage, sweep control, the write path and the wake
-logic keep running, so the history keeps recording and the next sweep can reach back by the full delay.
+*Idle.* The idle gate stops sweep control's registers, the loop, the read side, the interpolators and the clk_core
+side of the packer when sweep control is IDLE, the pipeline holds no k-sample or line end, the packer queue is empty
+and ``tvalid`` is low. The clk_qtr gate also closes then, but only after a clk_qtr edge has cleared ``tvalid``. The
+trigger opens both gates in the cycle in which it is taken. The dividers, clk_half, the input stage, the write path
+and the wake logic keep running, so the history keeps recording and the next sweep can reach back by the full delay.
+Of sweep control, the trigger synchronizer, the previous-phase bit, and the drop and no-edge event registers keep
+running: a drop can come in IDLE, and the no-edge event of a timeout is registered at the edge that returns sweep
+control to IDLE.
+
+*Sweep control on the gated branch.* The other 26 registers of the edge decoder (194 flip-flops: the sweep
+configuration, the active and measured delays, the state, the interval, sample and quiet counters, the history marker,
+the timestamp stage and the line end events) are on the gated branch. Each of them loads only on a taken trigger or
+while sweep control is out of IDLE, or holds a value that keeps the decoder's ``busy`` high, and the idle gate's
+enable takes ``sweep_active``, ``trigger_taken`` and ``busy``. So in a cycle in which the gate is closed, none of them
+would change if it were clocked, and stopping its clock changes nothing. ``make prove`` shows this by k-induction on
+the decoder with both clock ports on one clock (formal/edge_decoder_gating.sv), and counts the flip-flops on the
+gated port against the proof's list; ``make prove-fault`` sees the proof fail on a copy that loads the configuration
+on the trigger level. Both run in ``make ci``. The reason for this change after the RTL freeze is the idle breakdown
+of design review C4: these registers held in idle but were clocked every cycle on the free branch.
 
 The idle gate passes no clk_core edge after the edge at which the last of these conditions comes true. After a line,
 that is the clk_qtr edge that clears ``tvalid`` behind the line's last beat, and the clk_qtr gate passes no edge after
@@ -582,3 +600,11 @@ placement into a band 120 um wide at the west pins, since an inclusive placement
 diverge. Idle then came to 20.6% (14.534 of 70.606 mW), because each bit needs two long repeater chains to the banks,
 one from each copy, and 2,279 long-wire repeaters against route-5's 1,298 cost more than the halved toggle rate saved
 (runs/route-5.rst). The change stays out.
+
+A third change gave the free-branch registers that hold in idle eleven clock gates of their own near their leaves
+(runs/route-7.rst to runs/route-10.rst). It met the idle target, but with the gates' own branches clk_core's skew at
+ss came out at 1.073 ns (route-10), and it was not merged. The fourth change, described under Clocks, moves the edge
+decoder's registers that hold in idle to the gated branch, which exists already, behind the idle gate's own enable,
+which a proof shows to cover every change of those registers. Its build, route-11, measured 13.9% idle power. A
+fifth root gate for the tracking loop's status registers was tried on top of it (route-12) and taken out again: its
+builds stopped in global routing, and route-11's figure did not need it.

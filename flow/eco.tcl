@@ -807,6 +807,94 @@ proc repair_hold {} {
     puts "hold: $added delay cells added, $left endpoints not covered"
 }
 
+# DATA NET SLEW
+# The rounds above mend clock nets and hold, and leave data nets as the router made them. On route-11's block one
+# net came out at 0.994 ns at ss against the SDC's 0.5 ns: ``u_history.ch1_taps[11]`` with nine antenna diodes, which
+# failed sign-off's electrical check. Each data net with a load pin over ECO_MAX_SLEW at ss on the extracted
+# parasitics, read before any edit of the round, gets a buf_8 beside its driver that takes all of its loads, diodes
+# included, and the driver then sees a short net. A driver in a macro gets the buffer just outside the halo on the
+# pin's side. A report line that does not parse, or a pin that the report names and the block lacks, stops the stage.
+proc slow_data_nets {} {
+    set clock {}
+    foreach net [clock_nets] {
+        dict set clock [$net getName] 1
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_count 5000
+    set text [sta::redirect_string_end]
+    set found {}
+    set section 0
+    foreach line [split $text \n] {
+        if {[regexp {^max slew} $line]} {
+            set section 1
+            continue
+        }
+        if {!$section || [string trim $line] eq "" || [regexp {^(Pin|-+)} [string trim $line]]} continue
+        if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)$} [string trim $line] \
+                  match name limit slew slack]} {
+            error "data slew: cannot read the slew report line '$line'"
+        }
+        if {$slew <= $::env(ECO_MAX_SLEW)} continue
+        if {![string match */* $name]} {
+            puts "data slew: port $name at $slew ns is left"
+            continue
+        }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {[llength $pin] != 1} {
+            error "data slew: the slew report names $name, which the block does not hold once"
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [dict exists $clock [$net getName]]} continue
+        dict set found [$net getName] $net
+    }
+    puts "data slew: [dict size $found] data nets with a load pin over $::env(ECO_MAX_SLEW) ns"
+    return [dict values $found]
+}
+
+proc repair_data_slew {nets} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set offset [expr {($::env(MACRO_HALO) + 1.5) * $dbu}]
+    set added 0
+    foreach net $nets {
+        set driver NULL
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads [get_pins [string map {[ \\[ ] \\]} \
+                    [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+            }
+        }
+        if {$driver eq "NULL" || ![llength $loads]} {
+            error "data slew: [$net getName] has no driver or no loads"
+        }
+        lassign [$driver getAvgXY] found x y
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock]} {
+            set macro [$inst getBBox]
+            if {$x <= [$macro xMin]} {
+                set x [expr {$x - $offset}]
+            } elseif {$x >= [$macro xMax]} {
+                set x [expr {$x + $offset}]
+            } elseif {$y <= [$macro yMin]} {
+                set y [expr {$y - $offset}]
+            } else {
+                set y [expr {$y + $offset}]
+            }
+        }
+        set added [free_index eco_slew eco_slew_net $added]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads \
+            -buffer_name eco_slew_$added -net_name eco_slew_net_$added \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        puts [format "data slew: eco_slew_%d, a buf_8 beside %s/%s, takes the %d loads of %s" $added \
+            [$inst getName] [[$driver getMTerm] getName] [llength $loads] [$net getName]]
+        incr added
+    }
+    puts "data slew: $added buffers added"
+}
+
 # SNAPSHOT
 # A cell is moved when it is new or its master or place changed. A net is routed again when one of its cells is
 # new, moved, resized or removed, or when a pin joined or left it.
@@ -991,6 +1079,8 @@ if {$step eq "clock"} {
     set extracted [clock_sinks]
     lassign [clock_windows $extracted] owner windows
     set root_offset [root_offset]
+} else {
+    set slow_data [slow_data_nets]
 }
 global_route -start_incremental
 
@@ -1004,6 +1094,7 @@ if {$step eq "clock"} {
     restore_arrivals $extracted $arrivals $owner $windows
     delay_core_branches $root_offset
 } else {
+    repair_data_slew $slow_data
     repair_hold
 }
 
