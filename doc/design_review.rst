@@ -179,9 +179,14 @@ is named by its plusargs (``test=NAME``), and a flow run by its record in runs/.
        regrouped tree (route-8) stopped on global-route congestion. With a full final global route, three clock
        rounds and a data-net repair in the ECO stage, route-10 on the branch passes sign-off and measures 14.4%, but
        misses clk_core's skew (1.073 ns) and the clk_half crossing (0.804 ns) at ss, which main meets, so the gates
-       are not on main. Open.
+       are not on main. Main then moved the edge decoder's 26 registers that hold in idle (194 flip-flops) to the
+       gated branch behind the idle gate's own enable, with a k-induction proof that the enable covers every change of
+       them (a42a2b9, ``make prove``): route-11 measures 13.9% (9.522 of 68.375 mW), and the decoder draws 0.04 mW in
+       idle instead of 0.75. That build fails sign-off's electrical check (32 pins at ss), so the target is met on
+       main's RTL but not yet on a signed-off block. Open until a build of main passes sign-off.
      - ``make idle-power`` in runs/route-5.rst: 16.6% (11.186 of 67.202 mW), drained 11.183 mW; runs/route-7.rst:
-       14.0% on branch leaf-gates; runs/route-10.rst: 14.4% (9.596 of 66.773 mW) on branch leaf-gates
+       14.0% on branch leaf-gates; runs/route-10.rst: 14.4% (9.596 of 66.773 mW) on branch leaf-gates;
+       runs/route-11.rst: 13.9% (9.522 of 68.375 mW) on main at a42a2b9, sign-off failing on slew
    * - C5
      - Shift hold at ff missed by 0.036 ns after routing, and the flow had no stage on the routed block.
      - high

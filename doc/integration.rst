@@ -12,6 +12,8 @@ own checks miss the insertion limit at ss and the idle-power target (README). Th
 (runs/route-5.rst), built from a clean clone with ``make signoff``, whose ``make views`` and ``make views-check`` ran
 on the final database (``6_final.odb``, SHA-256 beginning a10428e9) with sign-off's SPEF of each corner. The views'
 record names commit 158dbb8, with no uncommitted change to the constraints or the flow scripts that the views read.
+Main's RTL has moved on since the release (sweep control's registers on the gated branch, route-11), and its build
+is not signed off; these notes describe the release.
 
 Views
 -----

@@ -138,3 +138,21 @@ records stand for what ran, and cannot be rebuilt from here.
      - 0 (final full global route)
      - 0 (router, drc); 0 antenna nets; 0 pins over the slew limit
      - 493,389 (final, with taps)
+   * - `route-11 <route-11.rst>`_
+     - a42a2b9
+     - GDS, ECO stage, sign-off (SIGNOFF FAIL, electrical), from a clean clone
+     - +0.272 (extracted, sign-off)
+     - 0
+     - +0.051 (func and shift, ff)
+     - not read
+     - 0 (router, drc); 0 antenna nets; 32 pins over the slew limit at ss on four nets
+     - 489,478 (final, with taps)
+   * - `route-12 <route-12.rst>`_ (taken out again)
+     - 6241522 to 7857b48
+     - global route, stopped in five builds
+     - -0.550 at the status gate's enable (first build, global routes)
+     - not read
+     - not read
+     - GRT-0116 on the incremental route after antenna repair (fourth build)
+     - not run
+     - not read

@@ -12,30 +12,36 @@ clk_half and clk_qtr are made inside the block by two clock gates.
 
 Release 1.0 (tag `v1.0`, commit d6eca68) is **signed off**: `signoff run --release` gives SIGNOFF PASS with 30 checks
 passing on route-5 (runs/release-1.0.rst), a block built from a clean clone with an empty build folder by
-`make signoff`. Two targets that the project checks itself are missed and stand open in signoff/pending: the insertion
-limit at ss and idle power. The RTL is frozen at c718fbc.
+`make signoff`. Two targets that the project checks itself are missed there and stand open in signoff/pending: the
+insertion limit at ss and idle power.
+
+Main has moved on since the release and is **not signed off**. Sweep control's registers that hold in idle now sit
+on the gated clock branch (a42a2b9, an RTL change after the freeze at c718fbc, with a proof). Its build, route-11,
+meets idle power at 13.9%, but fails sign-off's electrical check on 32 pins at ss and misses clk_core's skew at ss by
+1 ps (runs/route-11.rst). The table gives both: the release's figures, and main's from route-11.
 
 ## Targets and results
 
-| Target | Specification | Result | Run |
-|---|---|---|---|
-| Throughput | 1 k-sample per channel per clk_core cycle | 1.000 (`FIGURE ksamples_per_cycle`, run `test=workload`) | [route-5](runs/route-5.rst) |
-| Size | about 38,000 cells, TAPS 4 to 6 | 37,253 cells at TAPS = 6 | [route-5](runs/route-5.rst) |
-| Setup, clk_core 12.5 ns at ss 1.60 V 100 C | slack >= 0 | +0.184 ns, extracted (func, all clocks) | [route-5](runs/route-5.rst) |
-| Hold at ss and ff | slack >= 0, 50 ps uncertainty | func +0.044 ns at ff; shift +0.176 ns at ss, +0.078 ns at tt, +0.032 ns at ff | [route-5](runs/route-5.rst) |
-| Clock slew at register clock pins | at most 150 ps at tt | 130.7 ps, 0 of 3,809 pins over | [route-5](runs/route-5.rst) |
-| Insertion delay, clk_core, clk_half, clk_qtr | at most 3.5 ns | 5.464, 5.124 and 5.210 ns at ss (miss); 1.979, 1.845 and 1.874 ns at ff | `make clock-check` in [route-5](runs/route-5.rst) |
-| Skew within a clock / clk_core to divided clocks | 0.6 ns / 0.7 ns at both corners | ss: 0.573, 0.074, 0.234 / 0.328 and 0.342; ff: 0.197, 0.025, 0.080 / 0.122 and 0.110 | `make clock-check` in [route-5](runs/route-5.rst) |
-| Idle standard-cell power | at most 15% of full load | 16.6% (11.186 of 67.202 mW at tt, miss); 11.183 mW after a drained sweep | `make idle-power` in [route-5](runs/route-5.rst) |
-| Static IR drop | 3% per rail, 6 mW per SRAM | 0.40% (7.12 mV), fed at both ends of each met5 strap | [route-5](runs/route-5.rst) |
-| Utilization | 45% | 45.20% final (`make utilization`, 45 +- 1%) | [route-5](runs/route-5.rst) |
-| Outline | 1.5:1, long side east-west | core 2,586.58 x 1,724.48 um (1.500:1), die 2,627.06 x 1,800.64 um, 4.730 mm2 | [route-5](runs/route-5.rst) |
-| Layers | signals met1 to met4, power met4 and met5 | as set, held by `make check-floorplan` | [place-1](runs/place-1.rst), 1d3e7c5 |
-| Scan | 8 chains | 8 chains of 476 and 477 flops; `make scan-shift` passes on the final netlist | [route-5](runs/route-5.rst) |
-| Trigger synchronizer MTBF | 20,000 units for ten years (2.0e5 years) | 5.2e39 years with 2 stages | `tclsh spice/sync_mtbf/mtbf.tcl`, 2765913 |
-| Coverage | 90% of lines and branches | 100% of counted lines and branches (constant functions left out, with reasons) | [release 1.0](runs/release-1.0.rst) |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30 and 19 of 20 by the design's own bench, as the release counts them; 30 of 30 and 20 of 20 with the gate probe bench | [release 1.0](runs/release-1.0.rst) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks pass | [release 1.0](runs/release-1.0.rst), tag `v1.0` |
+| Target | Specification | Release 1.0 (route-5) | Main (route-11, a42a2b9) | Run |
+|---|---|---|---|---|
+| Throughput | 1 k-sample per channel per clk_core cycle | 1.000 (`FIGURE ksamples_per_cycle`, run `test=workload`) | 1.000 | [route-5](runs/route-5.rst), [route-11](runs/route-11.rst) |
+| Size | about 38,000 cells, TAPS 4 to 6 | 37,253 cells at TAPS = 6 | 37,331 cells | same |
+| Setup, clk_core 12.5 ns at ss 1.60 V 100 C | slack >= 0 | +0.184 ns, extracted (func, all clocks) | +0.272 ns | same |
+| Hold at ss and ff | slack >= 0, 50 ps uncertainty | func +0.044 ns at ff; shift +0.176 ns at ss, +0.078 ns at tt, +0.032 ns at ff | func +0.051 ns at ff; shift +0.331, +0.118 and +0.051 ns | same |
+| Clock slew at register clock pins | at most 150 ps at tt | 130.7 ps, 0 of 3,809 pins over | 134.67 ps, 0 over | same |
+| Slew, capacitance, fanout (sign-off's electrical check) | within the Liberty and SDC limits | 0 pins over | 32 pins over the slew limit at ss on four nets (miss) | same |
+| Insertion delay, clk_core, clk_half, clk_qtr | at most 3.5 ns | 5.464, 5.124 and 5.210 ns at ss (miss); 1.979, 1.845 and 1.874 ns at ff | 5.581, 5.354 and 5.144 ns at ss (miss); 2.008, 1.910 and 1.854 ns at ff | `make clock-check` in the same |
+| Skew within a clock / clk_core to divided clocks | 0.6 ns / 0.7 ns at both corners | ss: 0.573, 0.074, 0.234 / 0.328 and 0.342; ff: 0.197, 0.025, 0.080 / 0.122 and 0.110 | ss: 0.601 (miss), 0.176, 0.072 / 0.295 and 0.264; ff: 0.211, 0.062, 0.024 / 0.103 and 0.117 | `make clock-check` in the same |
+| Idle standard-cell power | at most 15% of full load | 16.6% (11.186 of 67.202 mW at tt, miss); 11.183 mW after a drained sweep | 13.9% (9.522 of 68.375 mW after a drained sweep; 9.514 mW from reset) | `make idle-power` in the same |
+| Static IR drop | 3% per rail, 6 mW per SRAM | 0.40% (7.12 mV), fed at both ends of each met5 strap | 0.40% (7.13 mV) | same |
+| Utilization | 45% | 45.20% final (`make utilization`, 45 +- 1%) | 45.18% | same |
+| Outline | 1.5:1, long side east-west | core 2,586.58 x 1,724.48 um (1.500:1), die 2,627.06 x 1,800.64 um, 4.730 mm2 | the same | [route-5](runs/route-5.rst) |
+| Layers | signals met1 to met4, power met4 and met5 | as set, held by `make check-floorplan` | the same | [place-1](runs/place-1.rst), 1d3e7c5 |
+| Scan | 8 chains | 8 chains of 476 and 477 flops; `make scan-shift` passes on the final netlist | the same, passes | [route-5](runs/route-5.rst), [route-11](runs/route-11.rst) |
+| Trigger synchronizer MTBF | 20,000 units for ten years (2.0e5 years) | 5.2e39 years with 2 stages | the same | `tclsh spice/sync_mtbf/mtbf.tcl`, 2765913 |
+| Coverage | 90% of lines and branches | 100% of counted lines and branches (constant functions left out, with reasons) | 100% and 100% | [release 1.0](runs/release-1.0.rst), route-11's sign-off |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30 and 19 of 20 by the design's own bench, as the release counts them; 30 of 30 and 20 of 20 with the gate probe bench | the same (96.7% and 95.0% by the design's own bench) | [release 1.0](runs/release-1.0.rst), route-11's sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks pass | SIGNOFF FAIL, 28 pass, electrical fails (miss) | [release 1.0](runs/release-1.0.rst), tag `v1.0`; [route-11](runs/route-11.rst) |
 
 ## Documents
 
@@ -83,21 +89,25 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make r
   (specification, ECO on the routed block). A tree stage that balances with `scan_mode` held low (route-6, branch
   tree-func) gave 4.792 ns of insertion and +0.580 ns of setup at ss, but clk_core's skew rose to 0.647 ns and one
   data net broke the slew limit after the ECO stage, which repairs clock nets only; it is not merged.
-- Idle power is 16.6% of full load against 15% (`make idle-power`), the same after a drained sweep. The breakdown
-  names the repair buffers on the write data nets into the banks (about 4.6 mW in idle), the free branch's tree and
-  the free-branch registers that hold in idle. A write-path change that loads the samples by word parity (273e63e)
-  measured 16.6%, because the placer moved the copies away from the west pins, and was taken out (190be46). Built
-  again with the copies moved to the west pins, it measured 20.6%, since each bit then needs two long repeater
-  chains to the banks (runs/route-5.rst). A third change, eleven clock gates for the free-branch registers that hold
-  in idle (branch leaf-gates), measured 14.0% (9.338 of 66.814 mW) on route-7, whose build failed sign-off on
-  slew. On the branch, route-10 (a full final global route, three clock rounds in the ECO stage and a repair of data
-  nets over their limits) passes sign-off (SIGNOFF PASS, 29 checks) and idle power (14.4%, 9.596 of 66.773 mW after
-  a drained sweep), but misses clk_core's skew (1.073 ns) and the clk_half crossing (0.804 ns) at ss, which main
-  meets, and views-check's 10 ps limit on the clk_qtr reference register (17.2 ps at ss). The gates are therefore
-  not on main, and main's figure stays 16.6% (runs/route-9.rst, runs/route-10.rst). The check
-  measures one corner (tt), from zero-delay simulation.
-- Setup at ss has 0.184 ns of margin. Its worst path starts at `u_edge_decoder.u_sweep_sync.stages[1]`, whose clock
-  comes through a repeater that the ECO stage's clock round adds for slew.
+- Main is not signed off. route-11 fails sign-off's electrical check on 32 pins at ss on four nets: a read data net
+  with nine antenna diodes (`u_history.ch1_taps[11]`, 0.994 ns against 0.5 ns), a repair buffer's net (0.79 ns), the
+  idle gate's output (0.64 ns), and the clock pins of two SRAMs (0.54 and 0.51 ns). The gate's net carries sixteen
+  trunk heads, because the gated branch grew to 3,255 sinks and the tree stage now splits it into sixteen regions of
+  at most 400 instead of eight; the ECO stage's clock round has no move for a net that a gate drives. clk_core's skew
+  at ss is 0.601 ns against 0.6. Next: regions sized so that the gated branch keeps eight trunk heads, and the ECO
+  stage's repair of data nets (6c4a5be, tried on route-11's routed block; runs/route-11.rst), then a clean build and
+  release 1.1.
+- Idle power: main meets it at 13.9% of full load (route-11, 9.522 of 68.375 mW after a drained sweep), since the
+  edge decoder's registers that hold in idle stop with the idle gate; the decoder falls from 0.75 to 0.04 mW in idle.
+  The release (route-5) measured 16.6%, and that is still the signed-off block's figure, so the pending row stays until
+  a build of main passes sign-off. Earlier attempts: a write-path parity split (273e63e, taken out in 190be46; 16.6%
+  and 20.6%, runs/route-5.rst) and eleven leaf clock gates (branch leaf-gates; 14.0% on route-7 and 14.4% on
+  route-10, whose clk_core skew at ss came out at 1.073 ns; runs/route-9.rst, runs/route-10.rst). A fifth root gate
+  for the tracking loop's status counters (route-12) stopped in global routing in five builds and was taken out;
+  route-11 does not need it. The check measures one corner (tt), from zero-delay simulation.
+- Setup at ss has 0.184 ns of margin on the release and 0.272 ns on route-11. The release's worst path starts at
+  `u_edge_decoder.u_sweep_sync.stages[1]`, whose clock comes through a repeater that the ECO stage's clock round adds
+  for slew.
 - Until route-4, `make clock-check` read the flow's constraints with `scan_mode` free, which put clk_core 0.4 ns
   later at ss than sign-off sees it; route-3's clock figures in runs/route-3.rst come from that reading.
 - The mutants that survived route-2 (13, 95 and 28) are caught by the gate probe bench, which counts for the mutant
