@@ -445,8 +445,9 @@ The tree is built by the flow's own script on the placed block:
   5 ns earlier than the leaves that launch the enable.
 - The SRAM clock pins are taken off before the trees are built and joined afterwards to the nearest leaf of their
   branch.
-- Each branch is split at medians into regions of at most 400 sinks (two for the free branch, eight for the gated
-  branch, one each for clk_half and clk_qtr). Each region has a buf_16 tap at the middle of its sinks and a trunk of
+- Each branch is split at medians into regions of at most 420 sinks (one for the free branch, eight for the gated
+  branch, one each for clk_half and clk_qtr). The limit was 400 until route-11, where the gated branch's 3,255
+  sinks made sixteen regions, whose trunk heads loaded the idle gate to 0.64 ns of slew at ss. Each region has a buf_16 tap at the middle of its sinks and a trunk of
   clkbuf_16 repeaters, one every 650 um, from its gate. The tree builder makes the tree below each tap, with
   clusters of at most 30 sinks within 100 um.
 - Delay cells line the regions up to the latest one: the part that all regions of a branch need goes ahead of its

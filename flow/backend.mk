@@ -2,10 +2,12 @@
 
 # CLOCK TREE
 # A clkbuf_16 drives 650 um of met3 in about 0.45 ns at ss, most of it its own delay and the wire's load. Regions of
-# at most 400 sinks keep the tree below each tap to three levels, and leaf clusters of 30 registers within 100 um
-# take one level off the largest one.
+# at most 420 sinks keep the tree below each tap to three levels, and leaf clusters of 30 registers within 100 um
+# take one level off the largest one. The gated branch has 3,255 sinks since sweep control's registers joined it: at
+# 400 it split into sixteen regions, whose trunk heads loaded the idle gate to 0.64 ns of slew at ss (route-11), and
+# at 420 it keeps the eight regions of the release.
 export CTS_TRUNK_PITCH = 650
-export CTS_REGION_SINKS = 400
+export CTS_REGION_SINKS = 420
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 100
 
