@@ -809,8 +809,8 @@ proc repair_hold {} {
 
 # DATA NET SLEW
 # The rounds above mend clock nets and hold, and leave data nets as the router made them. On route-11's block one
-# net came out at 0.994 ns at ss against the SDC's 0.5 ns: ``u_history.ch1_taps[11]`` with nine antenna diodes, which
-# failed sign-off's electrical check. Each data net with a load pin over ECO_MAX_SLEW at ss on the extracted
+# net came out at 0.994 ns at ss against the SDC's 0.5 ns, which failed sign-off's electrical check: the net of the
+# repair buffer wire26867 into u_history.ch1_taps[11] and ten antenna diodes. Each data net with a load pin over ECO_MAX_SLEW at ss on the extracted
 # parasitics, read before any edit of the round, gets a buf_8 beside its driver that takes all of its loads, diodes
 # included, and the driver then sees a short net. A driver in a macro gets the buffer just outside the halo on the
 # pin's side. A report line that does not parse, or a pin that the report names and the block lacks, stops the stage.
@@ -863,8 +863,8 @@ proc repair_data_slew {nets} {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
             } elseif {[$iterm isInputSignal]} {
-                lappend loads [get_pins [string map {[ \\[ ] \\]} \
-                    [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+                # The database's names hold the escapes that get_pins needs, as the report's names do not
+                lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
             }
         }
         if {$driver eq "NULL" || ![llength $loads]} {

@@ -5,7 +5,7 @@ Commit a42a2b9 moves the 26 edge decoder registers that load only on a taken tri
 IDLE (194 flip-flops) from the free clk_core branch to the gated one (specification, Clocks; the proof
 formal/edge_decoder_gating.sv, ``make prove``). The block was built from a clone of the repository at a42a2b9 with an
 empty build folder by ``make signoff SIGNOFF_FLAGS=--record`` at 8 threads, with an empty HOME. The run ended with
-status 2 at sign-off's verdict and ran every own check after it.
+a failure at sign-off's verdict and ran every own check after it.
 
 Stage times: global placement 611 s, clock tree 425 s, global route 2,033 s, detailed route 1,455 s, antenna 419 s,
 ECO clock round 1,227 s, hold round 565 s, sign-off about 50 minutes (drc 2,815 s, lvs 1,402 s).
@@ -32,10 +32,10 @@ The ``--record`` run on a42a2b9 (build/signoff/kclock_resampler/report.json)::
     PASS  slack, clocks (slew at tt 134.67 ps, 0 of 3809 over), antenna (0 nets), drc, lvs, ir, power and the rest
     SIGNOFF FAIL kclock_resampler (not signed off): 28 passed; failed: electrical
 
-The 32 pins at ss are on four kinds of net: one read data net, ``u_history.ch1_taps[11]`` with its nine antenna
-diodes (0.994 ns); the net of the repair buffer ``wire26867`` (0.79 ns at its output); the idle gate's output with
-its sixteen trunk heads (0.64 ns); and the clock pins of two SRAMs (``u_ch0_bank1`` clk0 0.54 ns, ``u_ch1_bank2``
-clk0 0.51 ns). The ECO stage then repaired clock nets and hold only.
+The 32 pins at ss lie on three kinds of net: the net of the repair buffer ``wire26867`` into
+``u_history.ch1_taps[11]`` and ten antenna diodes (0.787 ns at the buffer's output, 0.994 ns at its loads); the idle
+gate's output with its sixteen trunk heads (0.642 ns); and the clock pins of three SRAMs (clk0 of ``u_ch0_bank1``,
+``u_ch0_bank2`` and ``u_ch1_bank2``, 0.514 to 0.538 ns). The ECO stage then repaired clock nets and hold only.
 
 Figures: setup +0.272 ns at ss (func); hold func +0.051 ns at ff, shift +0.331, +0.118 and +0.051 ns at ss, tt and
 ff; power 129.1 mW on the workload; IR drop 6.91 and 7.13 mV (0.38% and 0.40%); 0 router and drc violations.
@@ -75,10 +75,19 @@ check's verdict was not read before this record was written.
 ECO data-net repair, tried on this block
 ----------------------------------------
 
-6c4a5be adds a repair of data-net slew to the ECO stage's hold round (specification, ECO on the routed block). It ran
-on route-11's routed block in the same clone (``make eco``, which reran the ECO stages from the extraction of
-``5_3_antenna``). Its result is in the closing lines of this record if the run ended before the record was committed,
-and otherwise in the next record.
+6c4a5be adds a repair of data-net slew to the ECO stage's hold round (specification, ECO on the routed block). Its
+two procedures were run in a scratch OpenROAD session, not as a flow stage, on route-11's final database with
+sign-off's SPEF at ss in func mode. The first version found the net through the report's name of its driver's pin
+but could not look up the register's pin from the database's name, which already holds the escapes of the bus bit
+(``STA-0363``); after the fix in the next commit the session printed::
+
+    data slew: 1 data nets with a load pin over 0.45 ns
+    data slew: eco_slew_0, a buf_8 beside wire26867/X, takes the 11 loads of net26845
+    data slew: 1 buffers added
+
+On placement estimates for the changed nets, the pins left over 0.5 ns were the idle gate's output and its sixteen
+trunk heads (0.67 ns) and the three SRAM clock pins (0.52 ns). The first of these is a matter of the tree stage
+(5e54fcb keeps the gated branch at eight regions); the SRAM clock pins are not repaired by anything new.
 
 Pictures: runs/images/route-11-placement.png (cells by top-level instance) and runs/images/route-11-clock.png (clock
 nets as routed).

@@ -145,7 +145,7 @@ records stand for what ran, and cannot be rebuilt from here.
      - 0
      - +0.051 (func and shift, ff)
      - not read
-     - 0 (router, drc); 0 antenna nets; 32 pins over the slew limit at ss on four nets
+     - 0 (router, drc); 0 antenna nets; 32 pins over the slew limit at ss
      - 489,478 (final, with taps)
    * - `route-12 <route-12.rst>`_ (taken out again)
      - 6241522 to 7857b48

@@ -29,7 +29,7 @@ meets idle power at 13.9%, but fails sign-off's electrical check on 32 pins at s
 | Setup, clk_core 12.5 ns at ss 1.60 V 100 C | slack >= 0 | +0.184 ns, extracted (func, all clocks) | +0.272 ns | same |
 | Hold at ss and ff | slack >= 0, 50 ps uncertainty | func +0.044 ns at ff; shift +0.176 ns at ss, +0.078 ns at tt, +0.032 ns at ff | func +0.051 ns at ff; shift +0.331, +0.118 and +0.051 ns | same |
 | Clock slew at register clock pins | at most 150 ps at tt | 130.7 ps, 0 of 3,809 pins over | 134.67 ps, 0 over | same |
-| Slew, capacitance, fanout (sign-off's electrical check) | within the Liberty and SDC limits | 0 pins over | 32 pins over the slew limit at ss on four nets (miss) | same |
+| Slew, capacitance, fanout (sign-off's electrical check) | within the Liberty and SDC limits | 0 pins over | 32 pins over the slew limit at ss (miss) | same |
 | Insertion delay, clk_core, clk_half, clk_qtr | at most 3.5 ns | 5.464, 5.124 and 5.210 ns at ss (miss); 1.979, 1.845 and 1.874 ns at ff | 5.581, 5.354 and 5.144 ns at ss (miss); 2.008, 1.910 and 1.854 ns at ff | `make clock-check` in the same |
 | Skew within a clock / clk_core to divided clocks | 0.6 ns / 0.7 ns at both corners | ss: 0.573, 0.074, 0.234 / 0.328 and 0.342; ff: 0.197, 0.025, 0.080 / 0.122 and 0.110 | ss: 0.601 (miss), 0.176, 0.072 / 0.295 and 0.264; ff: 0.211, 0.062, 0.024 / 0.103 and 0.117 | `make clock-check` in the same |
 | Idle standard-cell power | at most 15% of full load | 16.6% (11.186 of 67.202 mW at tt, miss); 11.183 mW after a drained sweep | 13.9% (9.522 of 68.375 mW after a drained sweep; 9.514 mW from reset) | `make idle-power` in the same |
@@ -89,9 +89,9 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make r
   (specification, ECO on the routed block). A tree stage that balances with `scan_mode` held low (route-6, branch
   tree-func) gave 4.792 ns of insertion and +0.580 ns of setup at ss, but clk_core's skew rose to 0.647 ns and one
   data net broke the slew limit after the ECO stage, which repairs clock nets only; it is not merged.
-- Main is not signed off. route-11 fails sign-off's electrical check on 32 pins at ss on four nets: a read data net
-  with nine antenna diodes (`u_history.ch1_taps[11]`, 0.994 ns against 0.5 ns), a repair buffer's net (0.79 ns), the
-  idle gate's output (0.64 ns), and the clock pins of two SRAMs (0.54 and 0.51 ns). The gate's net carries sixteen
+- Main is not signed off. route-11 fails sign-off's electrical check on 32 pins at ss: a repair buffer's net into
+  `u_history.ch1_taps[11]` and ten antenna diodes (0.994 ns against 0.5 ns), the idle gate's output (0.642 ns), and
+  the clock pins of three SRAMs (0.514 to 0.538 ns). The gate's net carries sixteen
   trunk heads, because the gated branch grew to 3,255 sinks and the tree stage now splits it into sixteen regions of
   at most 400 instead of eight; the ECO stage's clock round has no move for a net that a gate drives. clk_core's skew
   at ss is 0.601 ns against 0.6. Next: regions sized so that the gated branch keeps eight trunk heads, and the ECO
