@@ -51,6 +51,8 @@ Own checks::
     PASS ff_n40C_1v95 insertion 2.008, 1.910 and 1.854 ns; skew 0.211, 0.062 and 0.024 ns; crossings 0.103, 0.117 ns
     PASS idle_power: drained idle 9.522 mW is 13.9% of full load 68.375 mW, at most 15% (idle from reset 9.514 mW)
     PASS utilization: 45.18% (90940 cells and taps 489478 um2, macros 1525700 um2, core 4460505 um2)
+    FAIL views_sdc kclock_resampler_func.sdc ss_100C_1v60 clk_half reference u_axi_regs.rdata_q[24], +42.0 ps from the
+         mean 4.9771 ns (+13.9 ps at ff), at most 10
 
 Idle power by unit (make idle-power, mW; route-5 in brackets where the integration notes give it)::
 
@@ -69,8 +71,10 @@ its share of the free branch's tree stops with it. The target is met with 1.1 po
 tracking loop's status counters, which still run on the free branch (route-12 tried a gate for them).
 
 What is open on this block: the electrical check (32 pins on the four nets above), clk_core's skew at ss by 1 ps,
-and the insertion limit at ss, which has been pending since route-5. The views ran on the final database; their
-check's verdict was not read before this record was written.
+the insertion limit at ss, which has been pending since route-5, and the views' check: ``make views`` wrote the views
+from the final database, and ``make views-check`` failed on the func SDC's clk_half reference register,
+``u_axi_regs.rdata_q[24]``, 42.0 ps from clk_half's mean arrival at ss and 13.9 ps at ff against 10 ps. No clk_half
+register lies nearer the mean at both corners, as on route-7's tree; every other view check passed.
 
 ECO data-net repair, tried on this block
 ----------------------------------------

@@ -91,7 +91,8 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make r
   data net broke the slew limit after the ECO stage, which repairs clock nets only; it is not merged.
 - Main is not signed off. route-11 fails sign-off's electrical check on 32 pins at ss: a repair buffer's net into
   `u_history.ch1_taps[11]` and ten antenna diodes (0.994 ns against 0.5 ns), the idle gate's output (0.642 ns), and
-  the clock pins of three SRAMs (0.514 to 0.538 ns). The gate's net carries sixteen
+  the clock pins of three SRAMs (0.514 to 0.538 ns). Its views' check fails too: no clk_half register lies within
+  10 ps of the clock's mean arrival at both corners (the reference picked is 42.0 ps off at ss). The gate's net carries sixteen
   trunk heads, because the gated branch grew to 3,255 sinks and the tree stage now splits it into sixteen regions of
   at most 400 instead of eight; the ECO stage's clock round has no move for a net that a gate drives. clk_core's skew
   at ss is 0.601 ns against 0.6. Next: regions sized so that the gated branch keeps eight trunk heads, and the ECO
