@@ -156,3 +156,12 @@ records stand for what ran, and cannot be rebuilt from here.
      - GRT-0116 on the incremental route after antenna repair (fourth build)
      - not run
      - not read
+   * - `route-13 <route-13.rst>`_
+     - 5e54fcb, 450e6a5 for the ECO stage (route-11's block up to placement)
+     - ECO stage; stopped at the end of the session
+     - +0.465 (extracted, ECO stage)
+     - 0
+     - +0.050 (func and shift, ff, ECO surveys)
+     - not read
+     - 2 pins over the slew limit at ss after the ECO stage; sign-off not run
+     - not read

@@ -95,9 +95,10 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make r
   10 ps of the clock's mean arrival at both corners (the reference picked is 42.0 ps off at ss). The gate's net carries sixteen
   trunk heads, because the gated branch grew to 3,255 sinks and the tree stage now splits it into sixteen regions of
   at most 400 instead of eight; the ECO stage's clock round has no move for a net that a gate drives. clk_core's skew
-  at ss is 0.601 ns against 0.6. Next: regions sized so that the gated branch keeps eight trunk heads, and the ECO
-  stage's repair of data nets (6c4a5be, tried on route-11's routed block; runs/route-11.rst), then a clean build and
-  release 1.1.
+  at ss is 0.601 ns against 0.6. route-13 (tree regions of at most 420 sinks, so eight trunk heads again, and the ECO
+  stage's new repair of data nets) cleared the gate's and the SRAMs' clock pins and left 2 pins at 0.51 ns after the
+  ECO stage, with setup +0.465 ns; it stopped before sign-off (runs/route-13.rst). Next: the data-net repair from a
+  lower threshold or with the diodes' nets, a full run of route-13's commit, then release 1.1.
 - Idle power: main meets it at 13.9% of full load (route-11, 9.522 of 68.375 mW after a drained sweep), since the
   edge decoder's registers that hold in idle stop with the idle gate; the decoder falls from 0.75 to 0.04 mW in idle.
   The release (route-5) measured 16.6%, and that is still the signed-off block's figure, so the pending row stays until
