@@ -76,3 +76,19 @@ proc report_stage {name} {
     report_check_types -max_slew -max_capacitance -max_fanout
     sta::redirect_file_end
 }
+
+# A point just outside a macro's halo, on the side of the macro pin at (X, Y), in database units: where a buffer for
+# that pin goes
+proc beside_macro {macro x y} {
+    set offset [expr {($::env(MACRO_HALO) + 1.5) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    if {$x <= [$macro xMin]} {
+        set x [expr {$x - $offset}]
+    } elseif {$x >= [$macro xMax]} {
+        set x [expr {$x + $offset}]
+    } elseif {$y <= [$macro yMin]} {
+        set y [expr {$y - $offset}]
+    } else {
+        set y [expr {$y + $offset}]
+    }
+    return [list $x $y]
+}

@@ -854,7 +854,6 @@ proc slow_data_nets {} {
 proc repair_data_slew {nets} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set offset [expr {($::env(MACRO_HALO) + 1.5) * $dbu}]
     set added 0
     foreach net $nets {
         set driver NULL
@@ -874,15 +873,7 @@ proc repair_data_slew {nets} {
         set inst [$driver getInst]
         if {[[$inst getMaster] isBlock]} {
             set macro [$inst getBBox]
-            if {$x <= [$macro xMin]} {
-                set x [expr {$x - $offset}]
-            } elseif {$x >= [$macro xMax]} {
-                set x [expr {$x + $offset}]
-            } elseif {$y <= [$macro yMin]} {
-                set y [expr {$y - $offset}]
-            } else {
-                set y [expr {$y + $offset}]
-            }
+            lassign [beside_macro $macro $x $y] x y
         }
         set added [free_index eco_slew eco_slew_net $added]
         insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads \

@@ -10,7 +10,6 @@ repair_design -slew_margin 10 -cap_margin 10
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {20 * $dbu}]
-set offset [expr {($::env(MACRO_HALO) + 1.5) * $dbu}]
 set added 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} continue
@@ -27,15 +26,7 @@ foreach inst [$block getInsts] {
         lassign [$iterm getAvgXY] found x y
         lassign [$driver getAvgXY] found driver_x driver_y
         if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
-        if {$x <= [$macro xMin]} {
-            set x [expr {$x - $offset}]
-        } elseif {$x >= [$macro xMax]} {
-            set x [expr {$x + $offset}]
-        } elseif {$y <= [$macro yMin]} {
-            set y [expr {$y - $offset}]
-        } else {
-            set y [expr {$y + $offset}]
-        }
+        lassign [beside_macro $macro $x $y] x y
         insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name sram_driver_$added -net_name sram_driver_$added \
             -load_pins [list "[$inst getName]/[[$iterm getMTerm] getName]"] \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]

@@ -27,7 +27,6 @@ if {$::env(ROUTE_STEP) eq "global"} {
     # takes them over, because the router's detours round the macro can more than double the estimated wire.
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set offset [expr {($::env(MACRO_HALO) + 1.5) * $dbu}]
     set added 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} continue
@@ -44,15 +43,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
                 set farthest [expr {max($farthest, abs($x - $load_x) + abs($y - $load_y))}]
             }
             if {![llength $loads] || $farthest <= 100 * $dbu} continue
-            if {$x <= [$macro xMin]} {
-                set x [expr {$x - $offset}]
-            } elseif {$x >= [$macro xMax]} {
-                set x [expr {$x + $offset}]
-            } elseif {$y <= [$macro yMin]} {
-                set y [expr {$y - $offset}]
-            } else {
-                set y [expr {$y + $offset}]
-            }
+            lassign [beside_macro $macro $x $y] x y
             insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name sram_output_$added -net_name sram_output_$added \
                 -load_pins $loads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
             incr added
