@@ -556,13 +556,29 @@ the routed database, with the same extraction rules and the same one-corner sess
   chain of clkbuf_2 cells for it ahead of both the free and the gated branch (two cells for 0.406 ns, since a cell
   takes about 0.2 ns there). A chain ahead of each gate gave the two branches 0.64 and 0.57 ns for three cells, and
   clk_core's skew rose by the difference.
+* Skew round at ss, on the clock round's own extraction. The clock round's edits shift whole subtrees: on route-13's
+  block the sinks of leaves that it left alone moved by -0.09 to +0.44 ns from the routed block's extraction to
+  sign-off's, so the clock round cannot balance clk_core by its estimates, while its own extraction matched
+  sign-off's within 2 ps on all 3,559 clk_core sinks that both held. route-13's skew after it was 0.647 ns against
+  0.6: 277 sinks on 15 leaves (in the west of the free branch and in gated regions 1, 5 and 7) lay more than
+  0.55 ns before the latest sink. Each leaf driver of clk_core, the SRAM clock pins included, whose earliest sink
+  lies more than 0.55 ns before clk_core's latest sink gets clkbuf_2 delay cells ahead of its input, 0.16 ns each,
+  as many as its sinks need, provided that its latest sink stays at or before clk_core's latest and that the
+  registers that it clocks keep 0.1 ns of setup slack on the paths that they launch. The divided clocks' branches
+  are left as they are; their crossings with clk_core stay under the 0.7 ns limit.
 * Surveys. Six sessions, one per mode and corner (ss, tt, ff), list the endpoints within 0.05 ns of a hold miss
   and the endpoints with less than 2 ns of setup slack. Several corners in one session would give a divided clock
   the slow corner's latency up to its divider at the fast corner too, which read 1.6 ns of hold misses that sign-off
   does not see.
-* Hold round. Each listed hold endpoint gets one delay cell right ahead of its pin, the smallest of five that covers
-  its worst deficit at every corner, provided that the cell's delay at ss leaves 0.1 ns of the endpoint's setup slack
-  in either mode.
+* Hold round. Each data net with a load pin over 0.45 ns of slew at ss on the extracted block is repaired first. A
+  net whose driver and loads lie within 100 um (half-perimeter) is slow through its driver, which takes the next
+  larger size of its family. The loads of a longer net are cut in two where they spread over more than 100 um, and
+  each group gets a buf_8 half-way between the driver and the group's middle, or just outside a macro's halo where
+  the half-way point lies in it; antenna diodes go with their nearest load. On route-13's block a single buf_8
+  beside the driver (the first form of this repair) left a clkbuf_16's net of 446 um north and 345 um south at
+  0.509 ns. Each listed hold endpoint then gets one delay cell right ahead of its pin, the smallest of five that
+  covers its worst deficit at every corner, provided that the cell's delay at ss leaves 0.1 ns of the endpoint's
+  setup slack in either mode.
 
 Each round removes the fill, legalizes only the new and changed cells, destroys the wires of the nets whose pins
 changed, routes them globally and in detail, and repairs antennas on the routed wires up to twice. Where the router

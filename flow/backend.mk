@@ -63,16 +63,19 @@ route: cts
 
 # ECO ON THE ROUTED BLOCK
 # The clock round sizes, twins and repeats clock drivers whose nets came out too slow, and puts back the arrival
-# time that their sinks gained. Six surveys, one per mode and corner, then list the endpoints under the hold margin
-# and the setup slack that a delay cell may take, and the hold round mends them. The last surveys report.
+# time that their sinks gained. The skew round then delays clk_core's earliest leaves on the clock round's
+# extraction, to within ECO_CLOCK_SKEW of its latest sink. Six surveys, one per mode and corner, then list the
+# endpoints under the hold margin and the setup slack that a delay cell may take, and the hold round mends them.
+# The last surveys report.
 export ECO_HOLD_MARGIN = 0.05
 export ECO_MAX_SLEW = 0.45
 export ECO_CLOCK_PIN_SLEW = 0.21
 export ECO_CLOCK_SPAN = 400
 export ECO_SETUP_LISTED = 2.0
 export ECO_SETUP_KEEP = 0.1
+export ECO_CLOCK_SKEW = 0.55
 ECO_VARIABLES = $(ROUTE_VARIABLES) TIELO_CELL_AND_PORT TYPICAL_LIB_FILES CTS_TRIM_STEP ECO_HOLD_MARGIN ECO_MAX_SLEW \
-	ECO_CLOCK_PIN_SLEW ECO_CLOCK_SPAN ECO_SETUP_LISTED ECO_SETUP_KEEP
+	ECO_CLOCK_PIN_SLEW ECO_CLOCK_SPAN ECO_SETUP_LISTED ECO_SETUP_KEEP ECO_CLOCK_SKEW
 ECO_INPUTS = $(COMMON_INPUTS) $(SHIFT_SDC_FILE) $(FLOW_DIR)/parasitics.tcl $(FLOW_DIR)/eco.tcl
 ECO_SURVEYS = func_slow func_typical func_fast shift_slow shift_typical shift_fast
 ECO_SURVEY_OPENROAD = openroad -no_init -threads 1 -exit
@@ -96,9 +99,12 @@ eco: route
 	@CORNERS=slow $(STAGE) 5_4_1_eco_clock $(BUILD_DIR)/5_4_1_eco_clock.odb "$(ECO_VARIABLES)" \
 	    $(ECO_INPUTS) $(BUILD_DIR)/5_3_antenna.odb $(BUILD_DIR)/5_3_antenna_slow.spef -- \
 	    env ECO_STEP=clock $(OPENROAD) $(FLOW_DIR)/eco.tcl
-	$(call eco_survey,5_4_1_eco_clock)
+	@CORNERS=slow $(STAGE) 5_4_2_eco_skew $(BUILD_DIR)/5_4_2_eco_skew.odb "$(ECO_VARIABLES)" \
+	    $(ECO_INPUTS) $(BUILD_DIR)/5_4_1_eco_clock.odb $(BUILD_DIR)/5_4_1_eco_clock_slow.spef -- \
+	    env ECO_STEP=skew $(OPENROAD) $(FLOW_DIR)/eco.tcl
+	$(call eco_survey,5_4_2_eco_skew)
 	@CORNERS=slow $(STAGE) 5_4_eco $(BUILD_DIR)/5_4_eco.odb "$(ECO_VARIABLES)" \
-	    $(ECO_INPUTS) $(BUILD_DIR)/5_4_1_eco_clock.odb $(foreach survey,$(ECO_SURVEYS),$(BUILD_DIR)/5_4_1_eco_clock_$(survey).endpoints) -- \
+	    $(ECO_INPUTS) $(BUILD_DIR)/5_4_2_eco_skew.odb $(foreach survey,$(ECO_SURVEYS),$(BUILD_DIR)/5_4_2_eco_skew_$(survey).endpoints) -- \
 	    env ECO_STEP=hold $(OPENROAD) $(FLOW_DIR)/eco.tcl
 	$(call eco_survey,5_4_eco)
 

@@ -7,8 +7,9 @@ set tie_master [lindex $::env(TIELO_CELL_AND_PORT) 0]
 set start [clock seconds]
 
 # STEPS
-# The routed block is extracted first. The clock round then repairs clock slew. Surveys then time it in each mode at each corner, one
-# corner a session as sign-off does: with several corners loaded, a divided clock took the slow corner's latency
+# The routed block is extracted first. The clock round then repairs clock slew, and the skew round delays the
+# earliest leaves of clk_core on the clock round's own extraction. Surveys then time it in each mode at each corner,
+# one corner a session as sign-off does: with several corners loaded, a divided clock took the slow corner's latency
 # up to its divider at the fast one too, and the session read 1.6 ns of hold misses that sign-off did not see. The
 # hold round mends the misses that the surveys list, with delay cells chosen from their figures.
 set step $::env(ECO_STEP)
@@ -18,9 +19,14 @@ switch $step {
         set input 5_3_antenna
         set output 5_4_1_eco_clock
     }
-    hold {
+    skew {
         set mode func
         set input 5_4_1_eco_clock
+        set output 5_4_2_eco_skew
+    }
+    hold {
+        set mode func
+        set input 5_4_2_eco_skew
         set output 5_4_eco
     }
     survey {
@@ -31,7 +37,7 @@ switch $step {
         set input 5_3_antenna
     }
     default {
-        error "ECO_STEP is $step, not extract, clock, hold or survey"
+        error "ECO_STEP is $step, not extract, clock, skew, hold or survey"
     }
 }
 
@@ -91,6 +97,23 @@ proc register_clock_pins {} {
     return $pins
 }
 
+# clk_core's sinks as sign-off's clock check counts them: its registers less those of the divided clocks, and the
+# SRAM clock pins.
+proc core_sinks {} {
+    set divided {}
+    foreach pin [all_registers -clock [get_clocks {clk_half clk_qtr}] -clock_pins] {
+        dict set divided [get_full_name $pin] 1
+    }
+    set pins {}
+    foreach pin [concat [all_registers -clock [get_clocks clk_core] -clock_pins] \
+                     [get_pins {u_history.*.u_macro/clk0 u_history.*.u_macro/clk1}]] {
+        if {![dict exists $divided [get_full_name $pin]]} {
+            dict set pins [get_full_name $pin] $pin
+        }
+    }
+    return [dict values $pins]
+}
+
 proc report_figures {name} {
     global mode
     set file [open $::env(BUILD_DIR)/reports/$name.txt w]
@@ -131,6 +154,10 @@ proc report_figures {name} {
     }
     lappend lines [format "  register clock pins: worst slew %.3f ns, %d of %d over %.3f ns" $worst $over \
         [llength $pins] $::env(ECO_CLOCK_PIN_SLEW)]
+    set arrivals [lmap pin [core_sinks] {get_property $pin arrival_max_rise}]
+    lappend lines [format "  clk_core sinks: %d from %.3f to %.3f ns, skew %.3f ns" [llength $arrivals] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+        [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
     foreach line $lines {
         puts $line
         puts $file $line
@@ -645,6 +672,118 @@ proc restore_arrivals {extracted before owner windows} {
     puts "clock arrivals: $added delay cells added"
 }
 
+# CLK_CORE SKEW
+# The clock round's edits shift whole subtrees: on route-13's block the sinks of leaves that it left alone moved by
+# -0.09 to +0.44 ns between the routed block's extraction and sign-off's, so arrivals can be balanced only after
+# it. The clock round's own extraction matched sign-off's within 2 ps on all 3,559 clk_core sinks that both held,
+# and its skew was 0.647 ns at ss against 0.6: 277 sinks on 15 leaves, in the west of the free branch and in two
+# gated regions, lay more than 0.55 ns before the latest. Each leaf driver of clk_core (the SRAM clock pins
+# included) whose earliest sink lies more than ECO_CLOCK_SKEW before clk_core's latest sink gets clkbuf_2 cells
+# ahead of its input, CTS_TRIM_STEP each, as many as its sinks need, as long as its latest sink stays at or before
+# clk_core's latest and the registers that it clocks keep ECO_SETUP_KEEP ns of setup slack on the paths that they
+# launch. Drivers go from the most sinks to the fewest, and each counts the cells already placed above its sinks.
+# The hold round follows, on surveys of this round's block.
+
+# The least setup slack of the paths that the registers of the sinks launch, in ns
+proc launch_slack {sinks} {
+    set block [ord::get_db_block]
+    set worst 1e9
+    foreach sink $sinks {
+        lassign [split $sink /] inst_name
+        foreach iterm [[$block findInst $inst_name] getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set slack [get_property $pin slack_max]
+            if {$slack ne "" && $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
+proc skew_trims {} {
+    set block [ord::get_db_block]
+    set step $::env(CTS_TRIM_STEP)
+    set arrivals {}
+    set drivers {}
+    foreach pin [core_sinks] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set sink [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        dict set arrivals $sink [get_property $pin arrival_max_rise]
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                dict set drivers [[$other getInst] getName] 1
+            }
+        }
+    }
+    set values [dict values $arrivals]
+    set earliest [tcl::mathfunc::min {*}$values]
+    set latest [tcl::mathfunc::max {*}$values]
+    set floor [expr {$latest - $::env(ECO_CLOCK_SKEW)}]
+    puts [format "clock skew: clk_core %d sinks from %.3f to %.3f ns, %.3f ns, leaves from %.3f ns on" \
+        [dict size $arrivals] $earliest $latest [expr {$latest - $earliest}] $floor]
+    set leaves {}
+    foreach name [dict keys $drivers] {
+        set sinks [lmap sink [downstream_sinks [$block findInst $name]] {
+            if {![dict exists $arrivals $sink]} continue
+            set sink
+        }]
+        lappend leaves [list $name [llength $sinks] $sinks]
+    }
+    set shifted {}
+    set trims {}
+    foreach leaf [lsort -integer -decreasing -index 1 $leaves] {
+        lassign $leaf name count sinks
+        set low 1e9
+        set high -1e9
+        foreach sink $sinks {
+            set value [expr {[dict get $arrivals $sink] + ([dict exists $shifted $sink] ? [dict get $shifted $sink] : 0.0)}]
+            set low [expr {min($low, $value)}]
+            set high [expr {max($high, $value)}]
+        }
+        if {$low >= $floor} continue
+        set cells [expr {int(ceil(($floor - $low) / $step))}]
+        while {$cells > 0 && $high + $cells * $step > $latest} {
+            incr cells -1
+        }
+        set slack [launch_slack $sinks]
+        while {$cells > 0 && $slack - $cells * $step < $::env(ECO_SETUP_KEEP)} {
+            incr cells -1
+        }
+        set inst [$block findInst $name]
+        if {[$inst findITerm A] eq "NULL"} {
+            puts [format "clock skew: %s, %d sinks from %.3f to %.3f ns, has no input A and is left" $name $count $low $high]
+            continue
+        }
+        puts [format "clock skew: %s, %d sinks from %.3f to %.3f ns, launch slack %.3f ns, %d delay cells" \
+            $name $count $low $high $slack $cells]
+        if {$cells == 0} continue
+        foreach sink $sinks {
+            dict set shifted $sink [expr {([dict exists $shifted $sink] ? [dict get $shifted $sink] : 0.0) + $cells * $step}]
+        }
+        lappend trims $name $cells
+    }
+    return $trims
+}
+
+proc insert_skew_trims {trims} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set added 0
+    foreach {name cells} $trims {
+        lassign [[$block findInst $name] getLocation] x y
+        for {set index 0} {$index < $cells} {incr index} {
+            set added [free_index eco_clock_skew eco_clock_skew_net $added]
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [list $name/A] \
+                -buffer_name eco_clock_skew_$added -net_name eco_clock_skew_net_$added \
+                -location [list [expr {double($x) / $dbu - 4}] [expr {double($y) / $dbu}]]
+            incr added
+        }
+    }
+    puts "clock skew: $added delay cells added ahead of [expr {[llength $trims] / 2}] leaf drivers"
+}
+
 # CLK_CORE AGAINST THE DIVIDED CLOCKS
 # The tree stage reads the constraints with scan_mode free, so that repair sees the scan paths, and OpenSTA then
 # times clk_core through the root mux 0.405 ns later at ss than with the functional mode's case analysis, while the
@@ -735,7 +874,7 @@ proc read_surveys {} {
     set setup {}
     foreach mode {func shift} {
         foreach corner {slow typical fast} {
-            set file [open $::env(BUILD_DIR)/5_4_1_eco_clock_${mode}_$corner.endpoints]
+            set file [open $::env(BUILD_DIR)/${::input}_${mode}_$corner.endpoints]
             foreach line [split [string trim [read $file]] \n] {
                 if {$line eq ""} continue
                 lassign $line kind pin slack
@@ -795,7 +934,10 @@ proc repair_hold {} {
             continue
         }
         if {$chosen eq ""} continue
-        set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+        set pin [report_pin $name]
+        if {[llength $pin] != 1} {
+            error "hold: the surveys name $name, which the block does not hold once"
+        }
         lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
         set added [free_index eco_hold eco_hold_net $added]
         insert_buffer -buffer_cell $chosen -load_pins [list $pin] \
@@ -810,10 +952,26 @@ proc repair_hold {} {
 # DATA NET SLEW
 # The rounds above mend clock nets and hold, and leave data nets as the router made them. On route-11's block one
 # net came out at 0.994 ns at ss against the SDC's 0.5 ns, which failed sign-off's electrical check: the net of the
-# repair buffer wire26867 into u_history.ch1_taps[11] and ten antenna diodes. Each data net with a load pin over ECO_MAX_SLEW at ss on the extracted
-# parasitics, read before any edit of the round, gets a buf_8 beside its driver that takes all of its loads, diodes
-# included, and the driver then sees a short net. A driver in a macro gets the buffer just outside the halo on the
-# pin's side. A report line that does not parse, or a pin that the report names and the block lacks, stops the stage.
+# repair buffer wire26867 into u_history.ch1_taps[11] and ten antenna diodes. Each data net with a load pin over
+# ECO_MAX_SLEW at ss on the extracted parasitics, read before any edit of the round, is repaired below. A report line
+# that does not parse, or a pin that the report names and the block lacks, stops the stage.
+
+# The pin that a report line names. A report gives names without escapes: an instance's name holds its bus bits as
+# plain brackets, which get_pins must see escaped, while a macro's bus pin (din0[16]) is found only as written.
+proc report_pin {name} {
+    set slash [string last / $name]
+    set inst [string range $name 0 [expr {$slash - 1}]]
+    set term [string range $name [expr {$slash + 1}] end]
+    set escaped [string map {[ \\[ ] \\]} $inst]
+    foreach pattern [list $escaped/[string map {[ \\[ ] \\]} $term] $escaped/$term $name] {
+        set pin [get_pins -quiet $pattern]
+        if {[llength $pin] == 1} {
+            return $pin
+        }
+    }
+    return {}
+}
+
 proc slow_data_nets {} {
     set clock {}
     foreach net [clock_nets] {
@@ -839,7 +997,7 @@ proc slow_data_nets {} {
             puts "data slew: port $name at $slew ns is left"
             continue
         }
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        set pin [report_pin $name]
         if {[llength $pin] != 1} {
             error "data slew: the slew report names $name, which the block does not hold once"
         }
@@ -851,39 +1009,134 @@ proc slow_data_nets {} {
     return [dict values $found]
 }
 
+# A net whose driver and loads lie within 100 um (half-perimeter) is slow through its driver: that cell takes the
+# next larger size of its family. The loads of a longer net, diodes set aside, are cut in two where the larger
+# group's span from the driver is least, when they spread over more than 100 um, and each group gets a buf_8
+# half-way between the driver and the group's middle, with the diodes nearest to its loads: the driver and each
+# buffer then see about half of the wire. route-13's first form put one buf_8 beside the driver for all loads,
+# which left net22833 (a clkbuf_16 driving 446 um north and 345 um south, 0.195 pF) at 0.509 ns at ss, since a
+# buf_8 is weaker than that driver and the wire was as long as before. A driver in a macro counts from the point
+# just outside the halo on the pin's side. A half-way point in a macro's halo moves to the nearest point outside
+# it: between the SRAM rows that is often the channel beside the macro, since a net from the middle band to the
+# row's far side runs over the macro.
+
+# The macro whose halo holds a point, or NULL
+proc macro_at {x y} {
+    set block [ord::get_db_block]
+    set halo [expr {$::env(MACRO_HALO) * [$block getDbUnitsPerMicron]}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+            return $inst
+        }
+    }
+    return NULL
+}
+
+# The half-way point, or where it lies in a macro's halo, the nearest point just outside that halo; a point that
+# lands in a second halo tries the next nearest side, and the driver's point stands when every side fails.
+proc data_buffer_point {driver_x driver_y group_x group_y} {
+    set x [expr {round(($driver_x + $group_x) / 2.0)}]
+    set y [expr {round(($driver_y + $group_y) / 2.0)}]
+    set inst [macro_at $x $y]
+    if {$inst eq "NULL"} {
+        return [list $x $y]
+    }
+    set block [ord::get_db_block]
+    set offset [expr {($::env(MACRO_HALO) + 1.5) * [$block getDbUnitsPerMicron]}]
+    set box [$inst getBBox]
+    set sides [lsort -real -index 0 [list \
+        [list [expr {$x - [$box xMin] + $offset}] [expr {[$box xMin] - $offset}] $y] \
+        [list [expr {[$box xMax] + $offset - $x}] [expr {[$box xMax] + $offset}] $y] \
+        [list [expr {$y - [$box yMin] + $offset}] $x [expr {[$box yMin] - $offset}]] \
+        [list [expr {[$box yMax] + $offset - $y}] $x [expr {[$box yMax] + $offset}]]]]
+    foreach side $sides {
+        lassign $side move side_x side_y
+        if {[macro_at $side_x $side_y] eq "NULL"} {
+            return [list $side_x $side_y]
+        }
+    }
+    return [list $driver_x $driver_y]
+}
+
 proc repair_data_slew {nets} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set added 0
+    set resized 0
     foreach net $nets {
         set driver NULL
         set loads {}
+        set diodes {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
             } elseif {[$iterm isInputSignal]} {
-                # The database's names hold the escapes that get_pins needs, as the report's names do not
-                lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                lassign [$iterm getAvgXY] found x y
+                if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+                    lappend diodes [list $iterm $x $y]
+                } else {
+                    lappend loads [list $iterm $x $y]
+                }
             }
         }
         if {$driver eq "NULL" || ![llength $loads]} {
             error "data slew: [$net getName] has no driver or no loads"
         }
-        lassign [$driver getAvgXY] found x y
+        lassign [$driver getAvgXY] found driver_x driver_y
         set inst [$driver getInst]
         if {[[$inst getMaster] isBlock]} {
-            set macro [$inst getBBox]
-            lassign [beside_macro $macro $x $y] x y
+            lassign [beside_macro [$inst getBBox] $driver_x $driver_y] driver_x driver_y
         }
-        set added [free_index eco_slew eco_slew_net $added]
-        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads \
-            -buffer_name eco_slew_$added -net_name eco_slew_net_$added \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-        puts [format "data slew: eco_slew_%d, a buf_8 beside %s/%s, takes the %d loads of %s" $added \
-            [$inst getName] [[$driver getMTerm] getName] [llength $loads] [$net getName]]
-        incr added
+        set all [concat $loads $diodes]
+        if {[span $all $driver_x $driver_y] <= 100 * $dbu && ![[$inst getMaster] isBlock]} {
+            set larger [larger_master [$inst getMaster]]
+            if {$larger ne "NULL"} {
+                puts [format "data slew: %s, %s to %s, drives %d loads of %s within 100 um" [$inst getName] \
+                    [[$inst getMaster] getName] [$larger getName] [llength $all] [$net getName]]
+                $inst swapMaster $larger
+                incr resized
+                continue
+            }
+        }
+        set groups [list $loads]
+        if {[llength $loads] > 1 && [span [lrange $loads 1 end] {*}[lrange [lindex $loads 0] 1 2]] > 100 * $dbu} {
+            set groups [cut_loads $loads $driver_x $driver_y]
+        }
+        foreach diode $diodes {
+            set best 1e30
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                foreach load [lindex $groups $index] {
+                    set distance [expr {abs([lindex $load 1] - [lindex $diode 1]) + abs([lindex $load 2] - [lindex $diode 2])}]
+                    if {$distance < $best} {
+                        set best $distance
+                        set nearest $index
+                    }
+                }
+            }
+            lset groups $nearest [concat [lindex $groups $nearest] [list $diode]]
+        }
+        foreach group $groups {
+            lassign [middle $group] group_x group_y
+            lassign [data_buffer_point $driver_x $driver_y $group_x $group_y] x y
+            # The database's names hold the escapes that get_pins needs, as the report's names do not
+            set pins [lmap load $group {
+                set iterm [lindex $load 0]
+                get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }]
+            set added [free_index eco_slew eco_slew_net $added]
+            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pins \
+                -buffer_name eco_slew_$added -net_name eco_slew_net_$added \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            puts [format "data slew: eco_slew_%d, a buf_8 at (%.1f %.1f), %.0f um from %s/%s, takes %d loads of %s" \
+                $added [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+                [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}] \
+                [$inst getName] [[$driver getMTerm] getName] [llength $pins] [$net getName]]
+            incr added
+        }
     }
-    puts "data slew: $added buffers added"
+    puts "data slew: $added buffers added, $resized drivers resized"
 }
 
 # SNAPSHOT
@@ -1070,6 +1323,8 @@ if {$step eq "clock"} {
     set extracted [clock_sinks]
     lassign [clock_windows $extracted] owner windows
     set root_offset [root_offset]
+} elseif {$step eq "skew"} {
+    set trims [skew_trims]
 } else {
     set slow_data [slow_data_nets]
 }
@@ -1084,6 +1339,8 @@ if {$step eq "clock"} {
     estimate_parasitics -placement
     restore_arrivals $extracted $arrivals $owner $windows
     delay_core_branches $root_offset
+} elseif {$step eq "skew"} {
+    insert_skew_trims $trims
 } else {
     repair_data_slew $slow_data
     repair_hold
