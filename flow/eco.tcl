@@ -154,10 +154,13 @@ proc report_figures {name} {
     }
     lappend lines [format "  register clock pins: worst slew %.3f ns, %d of %d over %.3f ns" $worst $over \
         [llength $pins] $::env(ECO_CLOCK_PIN_SLEW)]
-    set arrivals [lmap pin [core_sinks] {get_property $pin arrival_max_rise}]
-    lappend lines [format "  clk_core sinks: %d from %.3f to %.3f ns, skew %.3f ns" [llength $arrivals] \
-        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-        [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+    # Shift mode has scan_clk alone
+    if {[llength [get_clocks -quiet clk_core]]} {
+        set arrivals [lmap pin [core_sinks] {get_property $pin arrival_max_rise}]
+        lappend lines [format "  clk_core sinks: %d from %.3f to %.3f ns, skew %.3f ns" [llength $arrivals] \
+            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+            [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+    }
     foreach line $lines {
         puts $line
         puts $file $line
