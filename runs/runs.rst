@@ -163,5 +163,6 @@ records stand for what ran, and cannot be rebuilt from here.
      - 0
      - +0.050 (func and shift, ff, ECO surveys)
      - not read
-     - 2 pins over the slew limit at ss after the ECO stage; sign-off not run
+     - 2 pins over the slew limit at ss after the ECO stage; sign-off stopped during drc, with electrical failing on
+       those 2 pins; clk_core skew 0.649 ns at ss (make clock-check, next session)
      - not read
