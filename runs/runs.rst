@@ -166,3 +166,12 @@ records stand for what ran, and cannot be rebuilt from here.
      - 2 pins over the slew limit at ss after the ECO stage; sign-off stopped during drc, with electrical failing on
        those 2 pins; clk_core skew 0.649 ns at ss (make clock-check, next session)
      - not read
+   * - `route-14 <route-14.rst>`_
+     - 9d049fc (a clean clone of 6cd0a25, fast-forwarded before the ECO stage)
+     - GDS, ECO stage, sign-off (SIGNOFF PASS), own checks, from a clean clone
+     - +0.465 (extracted, sign-off)
+     - 0
+     - +0.055 (func and shift, ff)
+     - not read
+     - 0 (router, drc); 0 antenna nets; 0 pins over any electrical limit
+     - 488,720 (final, with taps)
