@@ -147,7 +147,10 @@ is named by its plusargs (``test=NAME``), and a flow run by its record in runs/.
      - medium
      - The regional tree and the leaf trim on placement and on global routes. The ECO stage puts back the arrival
        that its clock edits gain, and the 0.4 ns by which the tree stage's reading of clk_core was late (C10).
-     - ``make clock-check`` in runs/route-5.rst: 0.573 ns at ss, 0.197 ns at ff; crossings 0.328 and 0.342 ns
+     - ``make clock-check`` in runs/route-5.rst: 0.573 ns at ss, 0.197 ns at ff; crossings 0.328 and 0.342 ns.
+       After the RTL change of C4 the tree, route and clock round left 0.649 ns at ss (route-13); the ECO stage's
+       skew round (ec102fa) delays the earliest leaves on the clock round's own extraction: 0.546 ns at ss and
+       0.204 ns at ff, crossings 0.300 and 0.238 ns, in runs/route-14.rst (release 1.1)
    * - C3
      - Clock and pin slew on routed clock nets: 85 pins over 0.5 ns at ss and 34 clock pins over 150 ps at tt in
        route-2.
@@ -182,11 +185,13 @@ is named by its plusargs (``test=NAME``), and a flow run by its record in runs/.
        are not on main. Main then moved the edge decoder's 26 registers that hold in idle (194 flip-flops) to the
        gated branch behind the idle gate's own enable, with a k-induction proof that the enable covers every change of
        them (a42a2b9, ``make prove``): route-11 measures 13.9% (9.522 of 68.375 mW), and the decoder draws 0.04 mW in
-       idle instead of 0.75. That build fails sign-off's electrical check (32 pins at ss), so the target is met on
-       main's RTL but not yet on a signed-off block. Open until a build of main passes sign-off.
+       idle instead of 0.75. That build failed sign-off's electrical check (32 pins at ss); route-14, with the ECO
+       stage's split data-net repair and skew round, passes sign-off and measures 14.2%, and is release 1.1. Closed.
      - ``make idle-power`` in runs/route-5.rst: 16.6% (11.186 of 67.202 mW), drained 11.183 mW; runs/route-7.rst:
        14.0% on branch leaf-gates; runs/route-10.rst: 14.4% (9.596 of 66.773 mW) on branch leaf-gates;
-       runs/route-11.rst: 13.9% (9.522 of 68.375 mW) on main at a42a2b9, sign-off failing on slew
+       runs/route-11.rst: 13.9% (9.522 of 68.375 mW) on main at a42a2b9, sign-off failing on slew;
+       runs/route-14.rst: 14.2% (9.539 of 67.212 mW after a drained sweep, 9.530 mW from reset), SIGNOFF PASS,
+       release 1.1
    * - C5
      - Shift hold at ff missed by 0.036 ns after routing, and the flow had no stage on the routed block.
      - high

@@ -2,18 +2,17 @@ K-clock resampler integration notes
 ===================================
 
 The k-clock resampler (``kclock_resampler``) is a flat sky130hd block of about 38,000 cells and eight
-sky130_sram_1kbyte_1rw1r_32x256_8 macros, with a die of 2,627.06 by 1,800.64 um (route-5). It takes clk_core at 80 MHz and makes
+sky130_sram_1kbyte_1rw1r_32x256_8 macros, with a die of 2,627.06 by 1,800.64 um (route-14). It takes clk_core at 80 MHz and makes
 clk_half and clk_qtr inside by two clock gates. These notes give what the chip needs to place, connect and time it.
 Ports and registers are in the Interface specification, the function and the budgets in the K-clock resampler
 specification.
 
-Release 1.0 (tag ``v1.0``) is signed off: ``signoff run --release`` passes on route-5 (runs/release-1.0.rst). The
-own checks miss the insertion limit at ss and the idle-power target (README). The figures below come from route-5
-(runs/route-5.rst), built from a clean clone with ``make signoff``, whose ``make views`` and ``make views-check`` ran
-on the final database (``6_final.odb``, SHA-256 beginning a10428e9) with sign-off's SPEF of each corner. The views'
-record names commit 158dbb8, with no uncommitted change to the constraints or the flow scripts that the views read.
-Main's RTL has moved on since the release (sweep control's registers on the gated branch, route-11), and its build
-is not signed off; these notes describe the release.
+Release 1.1 (tag ``v1.1``, commit a26cf94) is signed off: ``signoff run --release`` passes on route-14
+(runs/release-1.1.rst). Of the own checks, only the insertion limit at ss is missed (README). The figures below come
+from route-14 (runs/route-14.rst), built from a clean clone with ``make signoff``, whose ``make views`` and ``make
+views-check`` ran on the final database (``6_final.odb``, SHA-256 beginning e403d28f) with sign-off's SPEF of each
+corner. The views' record names commit 9d049fc, with no uncommitted change to the constraints or the flow scripts
+that the views read. Release 1.0 (tag ``v1.0``, route-5) is superseded; its figures are in runs/release-1.0.rst.
 
 Views
 -----
@@ -94,34 +93,34 @@ derates. The mean arrivals are those that the SDC check measured with the views'
    :header-rows: 1
 
    * - Corner
-     - Clock tree path in the model, min / max (ns)
+     - Clock tree path in the model, min / max, rising edge (ns)
      - Mean arrival clk_core / clk_half / clk_qtr (ns)
      - Mean arrival scan_clk, shift (ns)
      - Run
    * - ss 1.60 V 100 C
-     - 4.608 / 5.157
-     - 4.916 / 4.792 / 4.831
-     - 5.072
-     - route-5
+     - 4.484 / 5.008
+     - 4.752 / 4.868 / 4.619
+     - 4.935
+     - route-14
    * - tt 1.80 V 25 C
-     - 2.540 / 2.829
+     - 2.470 / 2.761
      - not measured
      - not measured
-     - route-5
+     - route-14
    * - ff 1.95 V -40 C
-     - 1.682 / 1.870
-     - 1.785 / 1.730 / 1.743
-     - 1.837
-     - route-5
+     - 1.632 / 1.827
+     - 1.732 / 1.740 / 1.667
+     - 1.791
+     - route-14
 
 The specification's limit of 3.5 ns of insertion is missed at ss, as the README records. With derates, ``make
-clock-check`` reads 5.464, 5.124 and 5.210 ns as the latest sinks of clk_core, clk_half and clk_qtr at ss, and 1.979,
-1.845 and 1.874 ns at ff. The fabric and the FFT block should match the mean arrivals above.
+clock-check`` reads 5.304, 5.183 and 5.034 ns as the latest sinks of clk_core, clk_half and clk_qtr at ss, and 1.933,
+1.850 and 1.813 ns at ff; the skew within clk_core is 0.546 ns at ss and 0.204 ns at ff. The fabric and the FFT block should match the mean arrivals above.
 
 Crossing skew and idle power
 ----------------------------
 
-Both figures come from route-5 (runs/route-5.rst), by ``make clock-check`` and ``make idle-power`` on the final
+Both figures come from route-14 (runs/route-14.rst), by ``make clock-check`` and ``make idle-power`` on the final
 netlist with sign-off's SPEF.
 
 .. list-table::
@@ -131,21 +130,22 @@ netlist with sign-off's SPEF.
      - ss 1.60 V 100 C
      - ff 1.95 V -40 C
      - Limit
-   * - Crossing skew, clk_core and clk_half (23,785 paths)
-     - 0.328 ns, ``u_axi_regs.enable_q`` to ``u_edge_decoder.interval_count[9]``
-     - 0.122 ns, same pair
+   * - Crossing skew, clk_core and clk_half (23,751 paths)
+     - 0.300 ns, ``u_tracking_loop.status_bits[2]`` to ``u_axi_regs.rdata_q[10]``
+     - 0.084 ns, same pair
      - 0.7 ns
-   * - Crossing skew, clk_core and clk_qtr (4,423 paths)
-     - 0.342 ns, ``u_core_reset_sync.stages[1]`` to ``u_packer.m_axis_tdata[15]``
-     - 0.110 ns, same pair
+   * - Crossing skew, clk_core and clk_qtr (4,425 paths)
+     - 0.238 ns, ``u_core_reset_sync.stages[1]`` to ``u_packer.m_axis_tdata[106]``
+     - 0.091 ns, same pair
      - 0.7 ns
 
-Idle standard-cell power at tt is 11.186 mW from reset and 11.183 mW after a drained sweep, against 67.202 mW at full
-load (``test=workload``), which is 16.6% against the specification's 15%. The SRAMs add 12.351 mW in idle and
-23.817 mW at full load. In idle, the repair buffers on the write data nets into the banks draw about 4.6 mW, the tree
-builder's buffers of the free and clk_half branches 2.0 mW, their leaf trims 0.8 mW and their register clock pins
-2.1 mW. By unit, the input stage draws 0.88 mW, the edge decoder 0.75 mW, the tracking loop 0.41 mW and the register
-file 0.25 mW, and the interpolators and the packer draw nothing. The full breakdown is written by
+Idle standard-cell power at tt is 9.530 mW from reset and 9.539 mW after a drained sweep, against 67.212 mW at full
+load (``test=workload``), which is 14.2% against the specification's 15%. The SRAMs add 12.351 mW in idle and
+23.817 mW at full load. In idle, the clock group draws 2.836 mW (the tree builder's buffers of the free and clk_half
+branches 1.496 mW, their leaf trims 0.519 mW) and the register clock pins of those branches 1.408 mW; the repair
+buffers (``place*`` and ``wire*``, mostly on the write data nets into the banks) draw 4.6 mW. By unit, the input
+stage draws 0.90 mW, the tracking loop 0.41 mW, the register file 0.25 mW, the history 0.18 mW and the edge decoder
+0.04 mW, and the interpolators and the packer draw nothing. The full breakdown is written by
 ``make idle-power`` to ``build/own/idle_power/breakdown.rpt``.
 
 Timing models
@@ -166,7 +166,9 @@ and the chip counts its own driver again. On dev-1 (a rebuild of route-2 at comm
 0.15 ns of hold from the adc inputs. The setup and hold arcs are scalars for an ideal edge at the pin. A slew of 0.1 ns
 at every input moved the setup and hold arcs by about 46 ps at ss on dev-1.
 
-Port figures of the route-5 models, with 10 fF on the outputs (the model of each corner):
+Port figures of the route-14 models, with 10 fF on the outputs (the model of each corner; setup and hold are the
+larger of the rise and fall constraints, clock to output the later of rise and fall, interpolated in the model's
+tables):
 
 .. list-table::
    :header-rows: 1
@@ -176,33 +178,33 @@ Port figures of the route-5 models, with 10 fF on the outputs (the model of each
      - Hold, worst (ss / ff, ns)
      - Clock to output (ss / ff, ns)
    * - ``adc_ch*_data``
-     - -2.617 / -1.049
-     - 4.273 / 1.550
+     - -2.735 / -1.100
+     - 3.853 / 1.426
      -
    * - ``kclk_phase``
-     - -3.143 / -1.224
-     - 3.891 / 1.415
+     - -3.047 / -1.198
+     - 3.616 / 1.337
      -
    * - ``adc_valid``, ``div_sync``
-     - -2.900 / -1.148
-     - 3.565 / 1.294
+     - -2.867 / -1.160
+     - 3.409 / 1.262
      -
    * - ``s_axi_*`` inputs
-     - 4.209 / 1.241
-     - 3.607 / 1.345
+     - 5.041 / 1.429
+     - 3.638 / 1.378
      -
    * - ``s_axi_*`` outputs
      -
      -
-     - 5.877 to 6.509 / 2.073 to 2.265
+     - 6.022 to 6.535 / 2.101 to 2.273
    * - ``m_axis_*``
      -
      -
-     - 5.732 to 6.169 / 2.042 to 2.176
+     - 5.517 to 6.065 / 1.947 to 2.135
    * - ``scan_out``
      -
      -
-     - 5.992 to 7.699 / 2.131 to 2.648
+     - 5.723 to 7.427 / 2.036 to 2.555
 
 The hold arcs are large because they count from the pin, ahead of about 4.9 ns of tree at ss. A chip that clocks the
 neighbouring registers about as late as the block's own sees the specification's budgets.
@@ -229,7 +231,7 @@ functional use the chip must hold ``scan_mode``, ``scan_en`` and ``scan_in`` low
 Power
 -----
 
-The supply pins are the block's met5 straps, ``VDD`` (63 straps) and ``VSS`` (63 straps) in route-5's abstract,
+The supply pins are the block's met5 straps, ``VDD`` (63 straps) and ``VSS`` (63 straps) in route-14's abstract,
 1.6 um wide, one every 13.6 um alternating between the two nets, from y = 50.88 to 1,752.48 um. They run east-west
 from x = 20.24 to 2,606.82 um, so their ends lie 20.24 um inside the west and east die edges. The chip's grid must
 meet them at both ends, as the specification's IR estimate and sign-off's ir check assume. Nothing else of the block
@@ -249,7 +251,7 @@ Checks of the views
 
    * - Check
      - What is compared
-     - route-5
+     - route-14
    * - GDS
      - the view against ``build/flow/6_final.gds``, byte for byte
      - same file
@@ -262,11 +264,11 @@ Checks of the views
      - each model in sta under a wrapper, against the flat routed block in OpenROAD at the same corner with the same
        SPEF: input setup and hold to clk_core for each data edge, and early and late clock to output, on every port
        with a budget (194 inputs, 173 outputs), within 10 ps; pins against the netlist and the abstract
-     - pass at ss, tt and ff, largest difference 3.4 ps (ss, early clock to output, ``m_axis_tdata[110]``)
+     - pass at ss, tt and ff, largest difference 3.3 ps (ss, early clock to output, ``m_axis_tdata[100]``)
    * - SDCs
      - each SDC in sta on the netlist at ss and ff: no message while the netlist, the SDC and the SPEF are read, no
        command of the sign-off tool, and each budget's reference register within 10 ps of its clock's mean arrival
-     - pass, largest offset 6.5 ps (func, ss, clk_qtr)
+     - pass, largest offset 2.1 ps (shift, ff, scan_clk); clk_half 0.5 ps at ss
 
 Each mode's SDC is resolved at ss and at ff, one corner a session as sign-off resolves it, and each budget's
 reference register is the register clock pin whose larger offset from its clock's mean arrival over the two corners
@@ -274,29 +276,32 @@ is least (the rule of at_mean_arrival with both corners loaded). Sign-off may st
 one corner at a time; the offsets above bound the difference. The SDCs were first resolved with both corners loaded
 together, and with several corners in one session OpenSTA gives a divided clock the slow corner's latency up to its
 divider at the fast corner too. On route-5's database the per-corner resolution (make views) picked the same four
-reference registers as the release views. On route-7's database (branch leaf-gates, not merged) it picked the same
+reference registers as release 1.0's views. On route-7's database (branch leaf-gates, not merged) it picked the same
 clk_half register as before, ``u_axi_regs.bvalid_q``, 39.1 ps from the mean at ss and 11.8 ps at ff, and views-check
 failed there: clk_half's 136 register clock pins form two groups with none between 53 ps below the mean and 39 ps
-above it, so no register meets the 10 ps limit. The limit then fails on the tree, not on the resolution.
+above it, so no register meets the 10 ps limit. The limit then fails on the tree, not on the resolution. route-11
+failed it the same way (42.0 ps at ss); on route-14 clk_half's pins spread over 54 ps at ss with registers at the
+mean, and ``u_axi_regs.rdata_q[11]`` lies 0.5 ps from it.
 
 The fault cases are an abstract without ``VSS``, with ``m_axis_tvalid`` turned into an input and met4 left open; the
 ss model against the ff block; a model with 50 ps more setup on ``adc_valid`` for rising data; an SDC that sources
 the sign-off tool and names a port and a pin that the netlist lacks; and a reference limit of 0.1 ps. Each was caught
-on dev-1, a rebuild of route-2 on which the views were first written, and again by ``make views-fault`` on route-5.
-There the damaged abstract failed four items (``VSS`` missing, ``m_axis_tvalid`` an input, the supply pins and the
+on dev-1, a rebuild of route-2 on which the views were first written, and again by ``make views-fault`` on route-5
+and on route-14. On route-14 the damaged abstract failed four items (``VSS`` missing, ``m_axis_tvalid`` an input, the supply pins and the
 met4 obstruction), the ss model failed all 1,468 compared arcs against the ff block, the shifted model failed
 ``adc_valid`` setup for rising data by +50.0 ps, the stale SDC failed as not standing alone and with 3 messages while
-it was read, and the 0.1 ps limit failed the three references of the func SDC at ff (offsets of 0.3 to 3.0 ps).
+it was read, and the 0.1 ps limit failed the three references of the func SDC at ff (offsets of 0.2 to 1.2 ps; 0.3
+to 3.0 ps on route-5, which failed the same items).
 
 Open items
 ----------
 
-- The own-check misses of route-5 (README): insertion at ss and idle power.
+- The own-check miss of route-14 (README): insertion at ss, 5.304 ns on clk_core against 3.5 ns.
 - The abstract's pins carry no antenna data. The chip's antenna repair does not see the gates behind the block's
   inputs.
 - The timing models carry no power data.
 - The models' setup and hold arcs are scalars for an ideal edge at the pin (see Timing models).
 - The divided clocks reach the models only through clk_core, and the chip must give their paths the divided
   periods and the ``div_sync`` phase.
-- On route-5 the views took sign-off's SPEF at every corner. Without it, the views extract each corner themselves,
+- On route-14 the views took sign-off's SPEF at every corner. Without it, the views extract each corner themselves,
   the typical one with the kit's nominal rules.

@@ -624,4 +624,5 @@ ss came out at 1.073 ns (route-10), and it was not merged. The fourth change, de
 decoder's registers that hold in idle to the gated branch, which exists already, behind the idle gate's own enable,
 which a proof shows to cover every change of those registers. Its build, route-11, measured 13.9% idle power. A
 fifth root gate for the tracking loop's status registers was tried on top of it (route-12) and taken out again: its
-builds stopped in global routing, and route-11's figure did not need it.
+builds stopped in global routing, and route-11's figure did not need it. route-14, the first build of the fourth
+change to pass sign-off, measured 14.2% and is release 1.1.

@@ -166,9 +166,9 @@ records stand for what ran, and cannot be rebuilt from here.
      - 2 pins over the slew limit at ss after the ECO stage; sign-off stopped during drc, with electrical failing on
        those 2 pins; clk_core skew 0.649 ns at ss (make clock-check, next session)
      - not read
-   * - `route-14 <route-14.rst>`_
-     - 9d049fc (a clean clone of 6cd0a25, fast-forwarded before the ECO stage)
-     - GDS, ECO stage, sign-off (SIGNOFF PASS), own checks, from a clean clone
+   * - `route-14 <route-14.rst>`_, `release 1.1 <release-1.1.rst>`_
+     - 9d049fc (a clean clone of 6cd0a25, fast-forwarded before the ECO stage; release run on a26cf94, tag v1.1)
+     - GDS, ECO stage, sign-off (SIGNOFF PASS), own checks and release run, from a clean clone
      - +0.465 (extracted, sign-off)
      - 0
      - +0.055 (func and shift, ff)
