@@ -28,7 +28,11 @@ if {$side eq "flat"} {
     }
     read_views
     read_db $::env(VIEWS_DB)
+    # The SRAM's late derate at ss is over 2.0 by the constraints' own reasoning (common.tcl, SRAM corners), and
+    # OpenSTA warns on any such factor (STA-0469); that one message is held while the constraints are read.
+    suppress_message STA 469
     read_quietly [list read_sdc $work/flat.sdc]
+    unsuppress_message STA 469
     # The SPEF comes after the loads of the SDC, which it would otherwise leave out.
     read_quietly [list read_spef $::env(VIEWS_SPEF)]
 } else {

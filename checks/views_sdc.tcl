@@ -44,7 +44,11 @@ if {[read_quietly netlist [list read_verilog $::env(VIEWS_NETLIST)]] ||
     [read_quietly link [list link_design $::env(DESIGN_NAME)]]} {
     cannot "the netlist does not link"
 }
+# The SRAM's late derate at ss is over 2.0 by the constraints' own reasoning (common.tcl, SRAM corners), and
+# OpenSTA warns on any such factor (STA-0469); that one message is held while the constraints are read.
+suppress_msg 469
 read_quietly constraints [list read_sdc $sdc]
+unsuppress_msg 469
 set clocks {}
 foreach clock [all_clocks] { lappend clocks [get_name $clock] }
 set clocks [lsort $clocks]

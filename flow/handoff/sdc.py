@@ -124,13 +124,53 @@ def pick(pairs):
         if seen != clocks:
             fail(f"{sdc}: reference pins for {sorted(seen)}, offsets for {sorted(clocks)}")
         texts.append(text)
-    # The library names differ by corner; views() makes them corner-free, and the rest must agree.
+    # The library names differ by corner; views() makes them corner-free. A library cell's derates may differ by
+    # corner too (the SRAM's); the others must agree.
     plain = [re.sub(r"\[get_lib_cells \{\S+/(\S+)\}\]", r"[get_lib_cells {*/\1}]", text) for text in texts]
-    for (sdc, _), text in zip(pairs[1:], plain[1:]):
-        if text != plain[0]:
-            diff = [line for line in text.splitlines() if line not in set(plain[0].splitlines())]
+    split = [cell_derates(text) for text in plain]
+    for (sdc, _), (rest, _) in zip(pairs[1:], split[1:]):
+        if rest != split[0][0]:
+            diff = [line for line in rest if line not in set(split[0][0])]
             fail(f"{sdc} differs from {pairs[0][0]} in more than its reference pins, first: {diff[:1]}")
-    return texts[0]
+    return merge_derates(texts[0], [derates for _, derates in split])
+
+
+# LIBRARY CELL DERATES
+# A library cell's derate as write_sdc gives it, one line for each kind and side.
+CELL_DERATE = re.compile(r"set_timing_derate((?: -[a-z_]+)+) ([0-9.]+) (\[get_lib_cells \{[^}]+\}\])$")
+
+
+def cell_derates(text):
+    """The text's lines without its library cell derates, and those derates by their flags and cell."""
+    rest, derates = [], {}
+    for line in text.splitlines():
+        match = CELL_DERATE.match(line)
+        if not match:
+            rest.append(line)
+            continue
+        flags = match.group(1).split()
+        if ("-early" in flags) == ("-late" in flags):
+            fail(f"a derate with neither or both of -early and -late: {line}")
+        derates[(" ".join(flags), match.group(3))] = float(match.group(2))
+    return rest, derates
+
+
+def merge_derates(text, corners):
+    """The text with its library cell derates replaced by the envelope of the corners': the least early and the
+    greatest late factor, as the block's constraints give them with every corner loaded."""
+    keys = set(corners[0])
+    if any(set(derates) != keys for derates in corners):
+        fail("the corners derate different library cells or kinds")
+    out = []
+    for line in text.splitlines():
+        match = CELL_DERATE.match(line)
+        if match:
+            plain = re.sub(r"\[get_lib_cells \{\S+/(\S+)\}\]", r"[get_lib_cells {*/\1}]", match.group(3))
+            key = (" ".join(match.group(1).split()), plain)
+            pick_factor = min if "-early" in key[0].split() else max
+            line = f"set_timing_derate{match.group(1)} {pick_factor(d[key] for d in corners):.4f} {match.group(3)}"
+        out.append(line)
+    return "\n".join(out) + ("\n" if text.endswith("\n") else "")
 
 
 # TIMING MODEL
