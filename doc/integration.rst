@@ -7,8 +7,8 @@ clk_half and clk_qtr inside by two clock gates. These notes give what the chip n
 Ports and registers are in the Interface specification, the function and the budgets in the K-clock resampler
 specification.
 
-Release 1.1 (tag ``v1.1``, commit a26cf94) is signed off: ``signoff run --release`` passes on route-14
-(runs/release-1.1.rst). Of the own checks, only the insertion limit at ss is missed (README). The figures below come
+Release 1.1 (tag ``v1.1``, commit a26cf94) is not signed off: of the own checks, the insertion limit at ss is missed
+(README, signoff/pending), while ``signoff run --release`` passes on route-14 (runs/release-1.1.rst). The figures below come
 from route-14 (runs/route-14.rst), built from a clean clone with ``make signoff``, whose ``make views`` and ``make
 views-check`` ran on the final database (``6_final.odb``, SHA-256 beginning e403d28f) with sign-off's SPEF of each
 corner. The views' record names commit 9d049fc, with no uncommitted change to the constraints or the flow scripts
@@ -154,8 +154,16 @@ Timing models
 OpenROAD's ``write_timing_model`` makes arcs only to clocks that enter at a port, so each model is written with
 clk_core alone. clk_core then reaches the registers of clk_half and clk_qtr through their gates, with the same
 latency, and every arc of an AXI or stream port counts from the clk_core edge that the divided clock's edge coincides
-with. The chip must therefore give these paths the divided clocks' periods itself, for instance by a multicycle path
-of 2 (AXI) and 4 (stream) for setup, with the phase that ``div_sync`` sets.
+with. The chip must therefore give these paths the divided clocks' periods itself, with the phase that ``div_sync``
+sets, by moving the launch edge of the outputs and the capture edge of the inputs:
+
+- outputs captured on clk_qtr (``m_axis_*``): ``set_multicycle_path -setup -start 4`` and ``-hold -start 3``
+- outputs captured on clk_half (``s_axi_*`` outputs): ``-setup -start 2`` and ``-hold -start 1``
+- inputs launched on clk_half (``s_axi_*`` inputs): ``-setup -end 2`` and ``-hold -end 1``
+
+A setup multiplier alone moves the capture edge (``-end`` is the default), and the hold check follows the moved edge.
+For a stream output that would give 162.5 ns where the block gives 50 ns, and for an AXI output 37.5 ns where it
+gives 25 ns.
 
 The arcs count from the clk_core pin and include the block's insertion delay, so the chip must time the block with a
 propagated clock. With an ideal clock, OpenSTA takes the model's clock tree delay out of every arc (it reports it as
@@ -217,7 +225,9 @@ Resets
 
 ``core_rst_n`` and ``axi_aresetn`` are active low and asynchronous. Each passes a two-flop synchronizer in its own
 domain (clk_core and clk_half), so assertion and release both take effect at clock edges. The clocks must run while a
-reset is asserted for it to reach the registers. The dividers have no reset, and the chip must pulse ``div_sync`` once
+reset is asserted for it to reach the registers, and a pulse that no edge samples does not reach them: ``core_rst_n``
+must be sampled low by at least 4 consecutive clk_core edges (7 when a ``div_sync`` restart can fall in the pulse),
+and ``axi_aresetn`` by at least 2 (3 with a restart), as the Interface specification's Resets section gives. The dividers have no reset, and the chip must pulse ``div_sync`` once
 after power-up, before the first AXI access or sweep. ``sweep_trig`` must stay high and low for at least two clk_core
 periods each.
 
@@ -302,6 +312,6 @@ Open items
 - The timing models carry no power data.
 - The models' setup and hold arcs are scalars for an ideal edge at the pin (see Timing models).
 - The divided clocks reach the models only through clk_core, and the chip must give their paths the divided
-  periods and the ``div_sync`` phase.
+  periods and the ``div_sync`` phase (multicycle paths in Timing models).
 - On route-14 the views took sign-off's SPEF at every corner. Without it, the views extract each corner themselves,
   the typical one with the kit's nominal rules.

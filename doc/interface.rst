@@ -127,6 +127,11 @@ stream ports change only at clk_qtr edges, in the core reset too. The
 latency from a fringe edge to its beat is not specified. Beats leave in the order of their k-samples, and the last
 beat of every line carries ``tlast``.
 
+At one fringe edge per cycle, a line end needs 4 valid words without a k-sample before the next line's first
+k-sample, and 7 when a ``div_sync`` restart out of phase fell in the line (specification, Packer). When the k-clock
+runs through the trigger, ``BLANK`` of 24 or more gives 4 such words and 36 or more gives 7. With fewer, the packer
+queue can overflow: k-samples are dropped and ``STATUS.PACKER_OVERFLOW`` is set.
+
 Line end at a full queue
 ------------------------
 
@@ -218,7 +223,7 @@ taken, so a write during a sweep takes effect at the next one.
    * - 0x28
      - ``CLAMP_COUNT``
      - RO, write clears
-     - [15:0] k-samples whose window was clamped
+     - [15:0] k-samples whose window was clamped, counted once per fringe edge
    * - 0x2C
      - ``DROP_COUNT``
      - RO, write clears
@@ -230,18 +235,26 @@ taken, so a write during a sweep takes effect at the next one.
    * - 0x34
      - ``OVERRANGE_COUNT``
      - RO, write clears
-     - [15:0] k-samples whose window held an overrange sample
+     - [15:0] k-samples whose window held an overrange sample, counted once per fringe edge when either channel's
+       window holds one
    * - 0x38
      - ``MARKER_COUNT``
      - RO, write clears
-     - [15:0] k-samples whose window held the sweep marker
+     - [15:0] k-samples whose window held the sweep marker, counted once per fringe edge when either channel's
+       window holds it
    * - 0x3C
      - ``LINE_COUNT``
      - RO, write clears
      - [15:0] lines ended, full or short
 
-Counters saturate at 65,535. Status bits, counters and ``DELAY_STATUS`` belong to the core and read 0 while it is in
-reset.
+Counters saturate at 65,535. A write clears the counter when ``wstrb`` selects byte 0 or 1. Status bits, counters
+and ``DELAY_STATUS`` belong to the core and read 0 while it is in reset.
+
+Each counter and sticky bit shows its event at a clk_core edge counted as in the specification's Pipeline table, with
+*W(n)* the word that holds the fringe edge, ends the line or fails the measurement: ``DROP_COUNT``, ``LINE_COUNT``,
+``SHORT_LINE_COUNT`` and ``NO_EDGE`` at *n + 2* (for a line cut by a trigger taken at edge *m*, *n = m - 1*),
+``CLAMP_COUNT`` at *n + 5*, ``OVERRANGE_COUNT`` and ``MARKER_COUNT`` at *n + 7*, ``PACKER_OVERFLOW`` at *n + 18*
+for the dropped k-sample or lost line end of *W(n)*, and ``DIVIDER_RESTART`` at *E0 + 1*.
 
 Requests that meet
 ------------------
@@ -259,7 +272,8 @@ Requests that meet
      - the clear takes effect at the clk_core edge after the write handshake edge, and an event counted at that edge
        leaves the counter at 1
    * - W1C and the event that sets the bit in the same clk_core cycle
-     - the bit stays set
+     - a W1C takes effect at the clk_core edge after the write handshake edge; an event at that edge leaves the bit
+       set
    * - trigger during a line
      - the line ends short after the k-samples of words captured before the trigger was taken, then the new sweep
        starts
@@ -268,7 +282,8 @@ Requests that meet
    * - configuration write during a sweep
      - takes effect at the next trigger
    * - ``div_sync`` during either reset
-     - honoured as usual, because the divider and its input register have no reset
+     - honoured as usual, because the divider and its input register have no reset; a restart captured while the
+       core is in reset does not set ``DIVIDER_RESTART``
    * - ``div_sync`` in consecutive cycles
      - each captured pulse restarts the dividers, and the phase counts from the last one
 
@@ -276,8 +291,12 @@ Resets
 ------
 
 Each reset is asserted and released through two flip-flops of its own domain, so it acts two edges of that domain
-after the port changes. If *a* is the first clk_core edge that samples ``core_rst_n`` low, the word captured at edge
-*a* is the last one written, and the core is in reset from just after edge *a + 1*.
+after the port changes. Neither flip-flop has an asynchronous clear, so a pulse that no edge of the domain samples
+does not reach the block. ``core_rst_n`` must be sampled low by at least 4 consecutive clk_core edges, or 7 when a
+``div_sync`` restart can fall in the pulse, so that a clk_qtr edge resets the stream registers. ``axi_aresetn`` must
+be sampled low by at least 2 consecutive clk_core edges, or 3 with a restart, so that a clk_half edge samples it.
+If *a* is the first clk_core edge that samples ``core_rst_n`` low, the word captured at edge *a* is the last one
+written, and the core is in reset from just after edge *a + 1*.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +315,8 @@ after the port changes. If *a* is the first clk_core edge that samples ``core_rs
    * - first cycle after the release
      - the first converter word accepted is captured at edge *r + 2*, where *r* is the first clk_core edge that
        samples the port high; an AXI request raised in the first clk_half cycle after the port rises is accepted once
-       the synchronized reset is released
+       the synchronized reset is released; a trigger taken before edge *r + 2* is lost, also when ``sweep_trig``
+       stays high past the release
      -
 
 Dividers and clk_half keep running in both resets.

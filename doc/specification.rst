@@ -242,11 +242,17 @@ beat with zero lanes, or adds a beat of zeros when its length is a multiple of f
 At every clk_qtr edge the packer presents the next complete beat, if there is one, for exactly one clk_qtr cycle.
 ``tdata`` keeps its value while ``tvalid`` is low, and ``tlast`` is low then. The queue holds 11 k-samples per
 channel: two beats plus the three extra k-samples that a clk_qtr period lengthened by a divider restart can bring.
-At one edge per cycle those extra k-samples stay queued until the line ends, so one restart out of phase per line is
-absorbed at full rate, and a second one in the same line can overflow the queue, depending on how long the two
-lengthened periods are and where the line starts against clk_qtr. After an overflow the beats of that line, and a
-line end that finds the queue full, are lost, and ``PACKER_OVERFLOW`` reports it. A
-k-sample that finds the queue full is dropped and sets ``STATUS.PACKER_OVERFLOW``.
+At one edge per cycle the stream takes lanes exactly as fast as k-samples come, so the queue drains only in
+clk_core cycles without a k-sample, one lane each. The up to 3 k-samples that a restart out of phase leaves queued,
+and the zero lanes that close a short line (up to 3, or a beat of zeros, 4), stay queued from line to line until such
+cycles drain them. So at one edge per cycle a line end needs 4 valid words without a k-sample before the next line's
+first k-sample, and 7 when a restart out of phase fell in the line. When the k-clock runs through the trigger, the
+first word of the sweep has interval count 8 and an edge's interval is at most 3 above its word's count, so
+``BLANK`` >= 24 gives 4 such words and ``BLANK`` >= 36 gives 7. With fewer, or with a second restart out of phase in
+one line, the queue can overflow, depending on the line lengths and where the lines start against clk_qtr. A
+k-sample that finds the queue full is dropped. The later k-samples of its line take the following lanes, one lane
+earlier for each k-sample dropped, and the line still ends with its padding and ``tlast``. A line end that finds the
+queue full is lost (Interface specification, Line end at a full queue). Both set ``STATUS.PACKER_OVERFLOW``.
 
 Clocks
 ------
@@ -593,8 +599,8 @@ standard-cell power, both measured on the final netlist with extracted parasitic
 rail, with 6 mW per SRAM.
 
 The block is flat, so the whole 3% (54 mV at 1.8 V) is its own. We estimate the load at 48 mW for the macros and about
-30 mW for the standard cells at full load, about 43 mA per rail. Each rail has a met5 strap every 27.2 um, 61 in all,
-1.6 um wide and 2,510 um long, which is about 45 ohm at 0.0285 ohm per square. The chip's grid meets the block at the
+30 mW for the standard cells at full load, about 43 mA per rail. Each rail has a met5 strap every 27.2 um, 63 in all,
+1.6 um wide and 2,586.58 um long, which is about 46 ohm at 0.0285 ohm per square. The chip's grid meets the block at the
 west and east ends of the straps, so a strap carries about 0.7 mA spread along its length and drops about I R / 8, or
 4 mV, at its middle. Current drawn under a macro row is denser, so we keep a factor of three for it and for the met4
 straps and met1 rails below, which gives about 12 mV, a quarter of the limit. These figures are estimates from the

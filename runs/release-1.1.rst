@@ -67,7 +67,8 @@ stands in signoff/pending:
 Skew (0.546 ns at ss), crossing skew (0.300 and 0.238 ns), idle power (14.2%, 9.539 of 67.212 mW after a drained
 sweep), utilization (45.16%), four-state, scan shift, the views and their checks pass, and ``make views-fault``
 caught each of its bad inputs on this build. ``.ci/run`` passed on 36740b2 in a clean clone with an empty HOME
-(``make ci`` does not read the ECO stage or the records that a26cf94 changes); CI_RESULT
+(``make ci`` does not read the ECO stage or the records that a26cf94 changes), and again on ed21e3d, the commit that
+adds this record (exit 0, about 25 minutes).
 
 The hand-off views (GDS, abstract LEF, Liberty at ss, tt and ff, stand-alone func and shift SDCs, netlists with and
 without supplies, SPEFs) are built by ``make views`` into build/views and are not committed. The integration notes

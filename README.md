@@ -10,10 +10,10 @@ clk_half and clk_qtr are made inside the block by two clock gates.
 
 ![routed layout](runs/images/route-14.png)
 
-Release 1.1 (tag `v1.1`, commit a26cf94) is **signed off**: `signoff run --release` gives SIGNOFF PASS on route-14
-(runs/release-1.1.rst), a block built from a clean clone with an empty build folder by `make signoff`
-(runs/route-14.rst). Of the targets that the project checks itself, one is missed and stands open in
-signoff/pending: the 3.5 ns insertion limit at ss. Idle power, which release 1.0 missed, passes at 14.2%, since
+Release 1.1 (tag `v1.1`, commit a26cf94) is **not signed off**. `signoff run --release` gives SIGNOFF PASS on
+route-14 (runs/release-1.1.rst), a block built from a clean clone with an empty build folder by `make signoff`
+(runs/route-14.rst), but one target that the project checks itself is missed after three attempts and stands open in
+signoff/pending: the 3.5 ns insertion limit at ss (`make clock-check`), so `make signoff` ends with status 2. Idle power, which release 1.0 missed, passes at 14.2%, since
 sweep control's and the edge decoder's registers that hold in idle sit on the gated clock branch (a42a2b9, an RTL
 change after the freeze at c718fbc, with a proof). Release 1.0 (tag `v1.0`, route-5) is superseded.
 
@@ -39,7 +39,7 @@ change after the freeze at c718fbc, with a proof). Release 1.0 (tag `v1.0`, rout
 | Coverage | 90% of lines and branches | 100% of counted lines and branches (constant functions left out, with reasons) | 100% and 100% | [release 1.1](runs/release-1.1.rst), [release 1.0](runs/release-1.0.rst) |
 | Mutants | 26 of 30, and 14 of 20 in control | 96.7% and 95.0% by the design's own bench, as the release counts them; 100% with the gate probe bench | the same | [release 1.1](runs/release-1.1.rst), [release 1.0](runs/release-1.0.rst) |
 | Hand-off views | GDS, abstract LEF, Liberty at ss and ff, block SDC, netlist, SPEF | `make views views-check` pass; `make views-fault` catches each bad input | the same | [route-14](runs/route-14.rst), [integration notes](doc/integration.rst) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks pass | SIGNOFF PASS with `--release`, 30 checks pass | [release 1.1](runs/release-1.1.rst), tag `v1.1`; [release 1.0](runs/release-1.0.rst), tag `v1.0` |
+| Sign-off | SIGNOFF PASS and the own checks pass | not signed off (insertion at ss); SIGNOFF PASS with `--release`, 30 checks pass | not signed off (insertion at ss, idle power); SIGNOFF PASS with `--release`, 30 checks pass | [release 1.1](runs/release-1.1.rst), tag `v1.1`; [release 1.0](runs/release-1.0.rst), tag `v1.0` |
 
 ## Documents
 
@@ -68,8 +68,8 @@ the floorplan and scan target check with its fault cases, a comparison of the co
 grid, and the four-state and scan shift simulations with their fault cases. `.ci/run` installs what it needs and
 calls it.
 
-`make signoff` builds the block from synthesis to GDS with the ECO stage on the routed block, runs the four-state and
-scan shift simulations on it, `signoff run signoff/kclock_resampler.toml` in both modes, then `make clock-check`,
+`make signoff` builds the block from synthesis to GDS with the ECO stage on the routed block, runs the four-state
+simulation on the RTL and the scan shift simulation on the final netlist, `signoff run signoff/kclock_resampler.toml` in both modes, then `make clock-check`,
 `make idle-power`, `make utilization` and `make views views-check`, and fails if any of them fails, so it ends with
 status 2 while `make clock-check` misses the insertion limit. In route-14 it took about 3 h 50 at 8 threads: 1 h 45
 to the routed block (global route 37 minutes, detailed route 30), 1 h 10 in the ECO stage's three rounds and their
