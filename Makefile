@@ -134,8 +134,10 @@ power-sources: floorplan
 # CONTINUOUS INTEGRATION
 SIGNOFF_CONFIG = signoff/kclock_resampler.toml
 SIGNOFF_OUT = $(PROJECT_DIR)/build/signoff
-.PHONY: ci ci-function ci-model ci-prove ci-mtbf ci-flow early
-ci: ci-model ci-prove ci-function ci-mtbf ci-flow
+.PHONY: ci ci-function ci-model ci-prove ci-mtbf ci-sram ci-flow early
+ci: ci-model ci-prove ci-function ci-mtbf ci-sram ci-flow
+
+ci-sram: sram-derate sram-derate-fault
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/function
@@ -188,6 +190,8 @@ signoff: gds
 	@status=0; \
 	    signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	    $(MAKE) clock-check CLOCK_DB=build/flow/6_final.odb || status=1; \
+	    $(MAKE) macro-timing CLOCK_DB=build/flow/6_final.odb || status=1; \
+	    $(MAKE) sram-derate || status=1; \
 	    $(MAKE) idle-power || status=1; \
 	    $(MAKE) utilization || status=1; \
 	    $(MAKE) views views-check || status=1; \

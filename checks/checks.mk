@@ -96,6 +96,51 @@ clock-check-fault:
 	        $(CLOCK_FAULT_OUT)/missing_spef.log
 	@echo "clock-check-fault: the tight limit and the missing SPEF were caught"
 
+# SRAM DERATES
+# Stands in for sign-off's sdc item on the SRAM's early -cell_check derate, which sign-off reads as helping: the
+# factors lie on the pessimistic side while the macro's hold constraints are at or below 0 (signoff/pending). The
+# fault target gives it a Liberty whose first hold table starts above 0.
+SRAM_DERATE_OUT = $(OWN_BUILD)/sram_derate
+
+.PHONY: sram-derate sram-derate-fault
+sram-derate:
+	@python3 checks/sram_derate.py
+
+sram-derate-fault:
+	@mkdir -p $(SRAM_DERATE_OUT)
+	@python3 tests/cases/sram_hold_positive.py \
+	    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM_MASTER)_TT_1p8V_25C.lib $(SRAM_DERATE_OUT)/hold_positive.lib
+	@python3 checks/sram_derate.py --liberty $(SRAM_DERATE_OUT)/hold_positive.lib > $(SRAM_DERATE_OUT)/hold_positive.log 2>&1; \
+	    status=$$?; grep '^FAIL' $(SRAM_DERATE_OUT)/hold_positive.log; \
+	    test $$status -eq 1 && grep -q '^FAIL sram_derate 126 hold constraint values in hold_positive.lib, largest 0.01 ns' \
+	        $(SRAM_DERATE_OUT)/hold_positive.log
+	@echo "sram-derate-fault: the positive hold constraint was caught"
+
+# SRAM PATHS
+# A report of the worst setup and hold slack into and out of the SRAM macros in each mode at each corner, with
+# sign-off's SPEF, six sessions of one thread at the same time. It judges no limit (sign-off's timing check does);
+# it fails when a session fails.
+MACRO_SPEF_TYPICAL ?= $(CLOCK_SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef
+MACRO_OUT = $(OWN_BUILD)/macro_timing
+
+.PHONY: macro-timing
+macro-timing:
+	@mkdir -p $(MACRO_OUT)
+	@for mode in func shift; do \
+	    for corner in slow typical fast; do \
+	        spef=$$(case $$corner in slow) echo $(CLOCK_SPEF_SLOW);; typical) echo $(MACRO_SPEF_TYPICAL);; \
+	            fast) echo $(CLOCK_SPEF_FAST);; esac); \
+	        ( CORNERS=$$corner MACRO_MODE=$$mode MACRO_DB=$(CLOCK_DB) MACRO_SPEF=$$spef $(CLOCK_OPENROAD) \
+	            checks/macro_timing.tcl > $(MACRO_OUT)/$${mode}_$$corner.log 2>&1; \
+	            echo $$? > $(MACRO_OUT)/$${mode}_$$corner.status ) & \
+	    done; \
+	done; wait
+	@status=0; for mode in func shift; do for corner in slow typical fast; do \
+	    if [ "$$(cat $(MACRO_OUT)/$${mode}_$$corner.status)" -ne 0 ]; then status=1; \
+	        echo "FAIL macro_timing: the $$mode $$corner session failed"; tail -5 $(MACRO_OUT)/$${mode}_$$corner.log; \
+	    else grep '^macro_timing ' $(MACRO_OUT)/$${mode}_$$corner.log; fi; \
+	done; done; exit $$status
+
 # IDLE POWER
 # Idle against full-load standard-cell power on the final netlist with extracted parasitics at the typical corner.
 # The idle figure is the worse of two runs: idle from the reset on, and idle after a sweep has drained. The check

@@ -433,7 +433,9 @@ leaves about 10.5 ns of logic and wire.
 
 The SRAM address and mask pins carry a 0.04 ns max_transition in the macro's Liberty, which no cell meets at ss. The
 flow gets a run-time copy of the view without it, and the constraints set a max transition on those pins. The macros
-have a typical view only, so they carry a 10% derate, and figures that rest on them are estimates.
+have a typical view only. The constraints scale its delay arcs and its setup and hold constraints by the kit's own
+tt-to-corner ratio of a flip-flop's clock to output with the 5% derate on top, 2.2 late at ss and 0.59 early at ff,
+and by the typical view less or more 10% otherwise. Figures of paths into and out of the macros are estimates.
 
 Clock tree
 ----------

@@ -63,13 +63,15 @@ make ci
 ```
 
 This runs `signoff run signoff/kclock_resampler.toml --only lock,design,bench,coverage,mutants`, the model's own
-checks, the clock gating proofs with their fault cases (`make prove prove-fault`), the flow from synthesis through global and detailed placement, `signoff run --early` on the placed database,
+checks, the clock gating proofs with their fault cases (`make prove prove-fault`), the SRAM derate check with its
+fault case (`make sram-derate sram-derate-fault`), the flow from synthesis through global and detailed placement, `signoff run --early` on the placed database,
 the floorplan and scan target check with its fault cases, a comparison of the committed IR feed points with the
 grid, and the four-state and scan shift simulations with their fault cases. `.ci/run` installs what it needs and
 calls it.
 
 `make signoff` builds the block from synthesis to GDS with the ECO stage on the routed block, runs the four-state
-simulation on the RTL and the scan shift simulation on the final netlist, `signoff run signoff/kclock_resampler.toml` in both modes, then `make clock-check`,
+simulation on the RTL and the scan shift simulation on the final netlist, `signoff run signoff/kclock_resampler.toml` in both modes, then `make clock-check`, `make macro-timing` (a report
+of the worst setup and hold slack into and out of the SRAMs in each mode at each corner), `make sram-derate`,
 `make idle-power`, `make utilization` and `make views views-check`, and fails if any of them fails, so it ends with
 status 2 while `make clock-check` misses the insertion limit. In route-14 it took about 3 h 50 at 8 threads: 1 h 45
 to the routed block (global route 37 minutes, detailed route 30), 1 h 10 in the ECO stage's three rounds and their
