@@ -83,7 +83,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
     set_placement_padding -masters $tie_master -left 1 -right 1
     detailed_placement
-    global_route -end_incremental -congestion_report_file $reports/5_1_grt_incremental_congestion.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_grt_incremental_congestion.rpt
 
     # ANTENNAS
     # The diodes load nets that repair has already sized, so the drivers and the timing are repaired again after them.
@@ -95,7 +95,14 @@ if {$::env(ROUTE_STEP) eq "global"} {
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
     set_placement_padding -masters $tie_master -left 1 -right 1
     detailed_placement
-    global_route -end_incremental -congestion_report_file $reports/5_1_grt_antenna_congestion.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_grt_antenna_congestion.rpt
+
+    # FINAL GLOBAL ROUTE
+    # An incremental route can end congested where the first route of the same block had no overflow (route-8 and
+    # route-15 stopped there on GRT-0116). Both incremental routes therefore end with -allow_congestion, and the final
+    # placement is routed once in full, which must end without overflow. Antennas are repaired on those routes.
+    global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt_final_congestion.rpt -verbose
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
     report_antennas 5_1_grt
     check_placement -verbose
 
