@@ -13,6 +13,16 @@ proc report_antennas {name} {
     puts "antenna violations after $name: $count"
 }
 
+# FULL GLOBAL ROUTE
+# An incremental route can end congested where a full route of the same placement has no overflow: route-8 and
+# route-15 stopped on GRT-0116 in the incremental route after the repairs, and after such an end the routes are not
+# taken for estimates (EST-0005). Each incremental route therefore ends with -allow_congestion, and the placement is
+# then routed in full, which must end without overflow.
+proc route_in_full {name} {
+    global_route -congestion_iterations 50 -congestion_report_file $::env(BUILD_DIR)/reports/${name}_congestion.rpt \
+        -verbose
+}
+
 if {$::env(ROUTE_STEP) eq "global"} {
     read_stage 4_2_shift_hold
     scale_wire_capacitance 1.15
@@ -84,6 +94,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     set_placement_padding -masters $tie_master -left 1 -right 1
     detailed_placement
     global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_grt_incremental_congestion.rpt
+    route_in_full 5_1_grt_repaired
 
     # ANTENNAS
     # The diodes load nets that repair has already sized, so the drivers and the timing are repaired again after them.
@@ -96,12 +107,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     set_placement_padding -masters $tie_master -left 1 -right 1
     detailed_placement
     global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_grt_antenna_congestion.rpt
-
-    # FINAL GLOBAL ROUTE
-    # An incremental route can end congested where the first route of the same block had no overflow (route-8 and
-    # route-15 stopped there on GRT-0116). Both incremental routes therefore end with -allow_congestion, and the final
-    # placement is routed once in full, which must end without overflow. Antennas are repaired on those routes.
-    global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt_final_congestion.rpt -verbose
+    route_in_full 5_1_grt_final
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
     report_antennas 5_1_grt
     check_placement -verbose
