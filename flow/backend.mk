@@ -51,7 +51,8 @@ route: cts
 	    CTS_TRIM_TOLERANCE CLOCK_TRIM_WINDOW" \
 	    $(COMMON_INPUTS) $(FLOW_DIR)/parasitics.tcl $(FLOW_DIR)/clock_tree.tcl $(BUILD_DIR)/4_2_shift_hold.odb \
 	    $(FLOW_DIR)/route.tcl -- \
-	    env ROUTE_STEP=global $(OPENROAD) $(FLOW_DIR)/route.tcl
+	    sh -c 'for step in global global_antenna global_final; do \
+	        echo "route step $$step"; ROUTE_STEP=$$step $(OPENROAD) $(FLOW_DIR)/route.tcl || exit 1; done'
 	$(call clock_report,5_1_grt,global_route)
 	@$(STAGE) 5_2_route $(BUILD_DIR)/5_2_route.odb "$(ROUTE_VARIABLES)" \
 	    $(COMMON_INPUTS) $(FLOW_DIR)/parasitics.tcl $(FLOW_DIR)/clock_tree.tcl $(BUILD_DIR)/5_1_grt.odb \

@@ -13,12 +13,24 @@ proc report_antennas {name} {
     puts "antenna violations after $name: $count"
 }
 
-# FULL GLOBAL ROUTE
-# An incremental route can end congested where a full route of the same placement has no overflow: route-8 and
-# route-15 stopped on GRT-0116 in the incremental route after the repairs, and after such an end the routes are not
-# taken for estimates (EST-0005). Each incremental route therefore ends with -allow_congestion, and the placement is
-# then routed in full, which must end without overflow.
+# GLOBAL ROUTE SESSIONS
+# Capacity kept back on the lower layers spreads the wires onto met3 and met4, which shortens detailed routing.
+# It is set here and not before placement, because the placer would read it as congestion and inflate cells.
+proc route_layers {} {
+    set_global_routing_layer_adjustment met1 0.45
+    set_global_routing_layer_adjustment met2 0.35
+    set_global_routing_layer_adjustment met3 0.1
+    set_global_routing_layer_adjustment met4 0.1
+    pin_access
+}
+
+# An incremental route can end congested where a full route of the same placement has no overflow (route-8 and
+# route-15 stopped on GRT-0116 in the incremental route after the repairs). Each incremental route therefore ends
+# with -allow_congestion, and the next session routes the placement in full, which must end without overflow. Those
+# are separate sessions (ROUTE_STEP global, global_antenna, global_final), because within one, estimates after an
+# incremental route and a full route stopped on EST-0005 or EST-0104 (route-12 and route-15).
 proc route_in_full {name} {
+    route_layers
     global_route -congestion_iterations 50 -congestion_report_file $::env(BUILD_DIR)/reports/${name}_congestion.rpt \
         -verbose
 }
@@ -64,14 +76,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     detailed_placement
 
     # GLOBAL ROUTE
-    # Capacity kept back on the lower layers spreads the wires onto met3 and met4, which shortens detailed routing.
-    # It is set here and not before placement, because the placer would read it as congestion and inflate cells.
-    set_global_routing_layer_adjustment met1 0.45
-    set_global_routing_layer_adjustment met2 0.35
-    set_global_routing_layer_adjustment met3 0.1
-    set_global_routing_layer_adjustment met4 0.1
-    pin_access
-    global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+    route_in_full 5_1_grt
 
     # CLOCK TRIM ON GLOBAL ROUTES
     # The routed trunks run round the macros, and the clk_half branch and parts of the free branch came out up to
@@ -94,6 +99,10 @@ if {$::env(ROUTE_STEP) eq "global"} {
     set_placement_padding -masters $tie_master -left 1 -right 1
     detailed_placement
     global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_grt_incremental_congestion.rpt
+    write_stage 5_1_grt_repair
+} elseif {$::env(ROUTE_STEP) eq "global_antenna"} {
+    read_stage 5_1_grt_repair
+    scale_wire_capacitance 1.15
     route_in_full 5_1_grt_repaired
 
     # ANTENNAS
@@ -107,6 +116,10 @@ if {$::env(ROUTE_STEP) eq "global"} {
     set_placement_padding -masters $tie_master -left 1 -right 1
     detailed_placement
     global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_grt_antenna_congestion.rpt
+    write_stage 5_1_grt_antenna
+} elseif {$::env(ROUTE_STEP) eq "global_final"} {
+    read_stage 5_1_grt_antenna
+    scale_wire_capacitance 1.15
     route_in_full 5_1_grt_final
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
     report_antennas 5_1_grt
