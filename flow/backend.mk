@@ -74,9 +74,11 @@ export ECO_CLOCK_PIN_SLEW = 0.21
 export ECO_CLOCK_SPAN = 400
 export ECO_SETUP_LISTED = 2.0
 export ECO_SETUP_KEEP = 0.1
+# Largest distance between two buffers of a repeater chain that the hold round thins on a path short of setup
+export ECO_REPEATER_SPAN = 100
 export ECO_CLOCK_SKEW = 0.55
 ECO_VARIABLES = $(ROUTE_VARIABLES) TIELO_CELL_AND_PORT TYPICAL_LIB_FILES CTS_TRIM_STEP ECO_HOLD_MARGIN ECO_MAX_SLEW \
-	ECO_CLOCK_PIN_SLEW ECO_CLOCK_SPAN ECO_SETUP_LISTED ECO_SETUP_KEEP ECO_CLOCK_SKEW
+	ECO_CLOCK_PIN_SLEW ECO_CLOCK_SPAN ECO_SETUP_LISTED ECO_SETUP_KEEP ECO_CLOCK_SKEW ECO_REPEATER_SPAN
 ECO_INPUTS = $(COMMON_INPUTS) $(SHIFT_SDC_FILE) $(FLOW_DIR)/parasitics.tcl $(FLOW_DIR)/eco.tcl
 ECO_SURVEYS = func_slow func_typical func_fast shift_slow shift_typical shift_fast
 ECO_SURVEY_OPENROAD = openroad -no_init -threads 1 -exit

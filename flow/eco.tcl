@@ -1308,6 +1308,71 @@ proc count_antennas {name} {
     return $count
 }
 
+# SETUP: REPEATER CHAINS
+# The repair on global routes can leave a long net as a chain of small buffers about 60 um apart: route-15's enable
+# of the clk_qtr gate ran through 18 buf_6 cells at 0.22 ns each over 1 mm, and missed the gate's setup by 0.238 ns
+# at ss once the clock round had put clk_core's leaves 0.4 ns later behind the root delay. On each path under
+# ECO_SETUP_KEEP ns of setup slack, every second buffer of a run of three or more buffers with one load each, each
+# within ECO_REPEATER_SPAN um of the one before, is taken out. Chosen on the extracted block before any edit.
+proc thin_repeaters {} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set span [expr {$::env(ECO_REPEATER_SPAN) * $dbu}]
+    set clock {}
+    foreach net [clock_nets] {
+        dict set clock [$net getName] 1
+    }
+    set removed {}
+    set paths [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_KEEP) -group_path_count 100 \
+        -endpoint_path_count 1 -sort_by_slack]
+    foreach path $paths {
+        set runs {}
+        set run {}
+        set last {}
+        foreach point [get_property $path points] {
+            set iterm [sta::sta_to_db_pin [get_property $point pin]]
+            if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set net [$iterm getNet]
+            set loads 0
+            foreach other [$net getITerms] {
+                if {[$other isInputSignal]} { incr loads }
+            }
+            incr loads [llength [$net getBTerms]]
+            lassign [$inst getLocation] x y
+            set repeater [expr {[string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]] && $loads == 1
+                                && ![dict exists $clock [$net getName]]}]
+            if {$repeater && [llength $run] && abs($x - [lindex $last 0]) + abs($y - [lindex $last 1]) > $span} {
+                lappend runs $run
+                set run {}
+            }
+            if {$repeater} {
+                lappend run [$inst getName]
+                set last [list $x $y]
+            } elseif {[llength $run]} {
+                lappend runs $run
+                set run {}
+            }
+        }
+        lappend runs $run
+        foreach run $runs {
+            if {[llength $run] < 3} continue
+            foreach {keep drop} $run {
+                if {$drop ne ""} { dict set removed $drop 1 }
+            }
+        }
+    }
+    puts [format "setup: %d paths under %.3f ns, %d repeaters to take out" [llength $paths] $::env(ECO_SETUP_KEEP) \
+        [dict size $removed]]
+    return [dict keys $removed]
+}
+
+proc remove_repeaters {names} {
+    if {[llength $names]} {
+        remove_buffers {*}$names
+    }
+    puts "setup: [llength $names] repeaters taken out: [lrange $names 0 19]"
+}
+
 # ECO ROUND
 set twins 0
 set clock_changed {}
@@ -1330,6 +1395,7 @@ if {$step eq "clock"} {
     set trims [skew_trims]
 } else {
     set slow_data [slow_data_nets]
+    set thinned [thin_repeaters]
 }
 global_route -start_incremental
 
@@ -1345,6 +1411,7 @@ if {$step eq "clock"} {
 } elseif {$step eq "skew"} {
     insert_skew_trims $trims
 } else {
+    remove_repeaters $thinned
     repair_data_slew $slow_data
     repair_hold
 }
