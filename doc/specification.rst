@@ -533,6 +533,17 @@ Three structures were judged on route-2's placement (runs/route-3.rst):
 The regional tree was kept. A shorter tree needs the clock pin nearer the middle of the die, or the gated registers
 drawn into a smaller area, which the interpolators, spread along the four macro columns, do not allow.
 
+Global route
+------------
+
+The global route stage runs in three sessions. The first routes the block, trims the clock leaves on those routes
+and repairs slew, setup and hold on an incremental route. The second routes that placement in full and repairs
+antennas and timing once more on an incremental route, and the third routes the result in full and repairs
+antennas on it. Each incremental route ends with congestion allowed, and each full route must end without overflow.
+An incremental route can end congested where a full route of the same placement has none (route-8 and route-15),
+and within one session the estimates after an incremental and a full route stopped on EST-0005 or EST-0104
+(route-12 and route-15).
+
 ECO on the routed block
 -----------------------
 
@@ -578,7 +589,12 @@ the routed database, with the same extraction rules and the same one-corner sess
   and the endpoints with less than 2 ns of setup slack. Several corners in one session would give a divided clock
   the slow corner's latency up to its divider at the fast corner too, which read 1.6 ns of hold misses that sign-off
   does not see.
-* Hold round. Each data net with a load pin over 0.45 ns of slew at ss on the extracted block is repaired first. A
+* Hold round. On each path under 0.1 ns of setup slack at ss, every second buffer of a run of three or more buffers
+  with one load each, each within 100 um of the one before, is taken out first. The repair on global routes can
+  leave a long net as such a chain: on route-15 the clk_qtr gate's enable ran through 18 buf_6 cells about 60 um
+  apart, 0.22 ns each over 1 mm, and the gate's clock pin sits at the root, 2.6 ns ahead of the leaves that launch
+  the enable, so the root offset's 0.4 ns put the gate's setup at -0.238 ns.
+  Each data net with a load pin over 0.45 ns of slew at ss on the extracted block is repaired next. A
   net whose driver and loads lie within 100 um (half-perimeter) is slow through its driver, which takes the next
   larger size of its family. The loads of a longer net are cut in two where they spread over more than 100 um, and
   each group gets a buf_8 half-way between the driver and the group's middle, or just outside a macro's halo where
