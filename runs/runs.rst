@@ -175,3 +175,14 @@ records stand for what ran, and cannot be rebuilt from here.
      - not read
      - 0 (router, drc); 0 antenna nets; 0 pins over any electrical limit
      - 488,720 (final, with taps)
+   * - `route-15 <route-15.rst>`_
+     - c2323d7 (a clean clone of 57ee4c6, fast-forwarded to the commits that mended each stop; every earlier stage up
+       to date by its stamps at each restart)
+     - GDS, ECO stage, sign-off (SIGNOFF FAIL: electrical), own checks
+     - +0.587 (extracted, sign-off; SRAM derated by corner)
+     - 0
+     - +0.053 (func and shift, ff)
+     - 0 in the global route stage's full routes (16.58% and 16.67%); GRT-0116, EST-0005 and EST-0104 in the first
+       three builds of the stage
+     - 0 (router, drc); 0 antenna nets; 6 pins over the slew limit at ss
+     - 489,857 (final, with taps)
