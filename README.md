@@ -14,7 +14,8 @@ Main (route-15, built at c2323d7) is **not signed off**. `make signoff` on it gi
 (runs/route-15.rst): sign-off's electrical check finds 6 pins over the 0.5 ns slew limit at ss, and
 `make clock-check` misses the 3.5 ns insertion limit at ss after three attempts; both stand in signoff/pending.
 Main times the SRAMs by corner: their delay arcs and setup and hold checks are scaled from the typical view by the
-kit's tt-to-corner ratio (2.2 late at ss, 0.59 early at ff; specification, Timing budgets). Sign-off reads the early
+kit's tt-to-corner ratio with the 5% OCV on top (2.2 late at ss, 0.59 early at ff; specification, Timing
+budgets). Sign-off reads the early
 check factor below 1 as one that helps, which is wrong for the macro's negative hold constraints; that item stands in
 signoff/pending as a 'tool:' row, with `make sram-derate` in its place. Since a release needs `signoff run
 --release` with nothing open, release 1.1 (tag `v1.1`, commit a26cf94, route-14) stays the latest release. It is
@@ -81,9 +82,7 @@ calls it.
 simulation on the RTL and the scan shift simulation on the final netlist, `signoff run signoff/kclock_resampler.toml` in both modes, then `make clock-check`, `make macro-timing` (a report
 of the worst setup and hold slack into and out of the SRAMs in each mode at each corner), `make sram-derate`,
 `make idle-power`, `make utilization` and `make views views-check`, and fails if any of them fails, so it ends with
-status 2 while `make clock-check` misses the insertion limit. In route-14 it took about 3 h 50 at 8 threads: 1 h 45
-to the routed block (global route 37 minutes, detailed route 30), 1 h 10 in the ECO stage's three rounds and their
-surveys, 45 minutes in sign-off and 15 in the own checks. `make views` writes the hand-off views (GDS, abstract LEF, Liberty at ss, tt and ff, stand-alone SDCs,
+status 2 while `make clock-check` misses the insertion limit or sign-off fails. route-15's record gives its stage times at 8 threads. `make views` writes the hand-off views (GDS, abstract LEF, Liberty at ss, tt and ff, stand-alone SDCs,
 netlists and SPEFs) into build/views from the final database and sign-off's SPEFs. Each own check has a fault target (`make clock-check-fault`,
 `make idle-power-fault`, `make utilization-fault`, `make views-fault` and so on) that must see it fail on a bad input.
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds`, `make report`,
