@@ -67,7 +67,8 @@ route: cts
 # time that their sinks gained. The skew round then delays clk_core's earliest leaves on the clock round's
 # extraction, to within ECO_CLOCK_SKEW of its latest sink. Six surveys, one per mode and corner, then list the
 # endpoints under the hold margin and the setup slack that a delay cell may take, and the hold round mends them.
-# The last surveys report.
+# The slew round mends the data nets that are still too slow on the hold round's extraction. The last surveys
+# report.
 export ECO_HOLD_MARGIN = 0.05
 export ECO_MAX_SLEW = 0.45
 export ECO_CLOCK_PIN_SLEW = 0.21
@@ -106,9 +107,12 @@ eco: route
 	    $(ECO_INPUTS) $(BUILD_DIR)/5_4_1_eco_clock.odb $(BUILD_DIR)/5_4_1_eco_clock_slow.spef -- \
 	    env ECO_STEP=skew $(OPENROAD) $(FLOW_DIR)/eco.tcl
 	$(call eco_survey,5_4_2_eco_skew)
-	@CORNERS=slow $(STAGE) 5_4_eco $(BUILD_DIR)/5_4_eco.odb "$(ECO_VARIABLES)" \
+	@CORNERS=slow $(STAGE) 5_4_3_eco_hold $(BUILD_DIR)/5_4_3_eco_hold.odb "$(ECO_VARIABLES)" \
 	    $(ECO_INPUTS) $(BUILD_DIR)/5_4_2_eco_skew.odb $(foreach survey,$(ECO_SURVEYS),$(BUILD_DIR)/5_4_2_eco_skew_$(survey).endpoints) -- \
 	    env ECO_STEP=hold $(OPENROAD) $(FLOW_DIR)/eco.tcl
+	@CORNERS=slow $(STAGE) 5_4_eco $(BUILD_DIR)/5_4_eco.odb "$(ECO_VARIABLES)" \
+	    $(ECO_INPUTS) $(BUILD_DIR)/5_4_3_eco_hold.odb $(BUILD_DIR)/5_4_3_eco_hold_slow.spef -- \
+	    env ECO_STEP=slew $(OPENROAD) $(FLOW_DIR)/eco.tcl
 	$(call eco_survey,5_4_eco)
 
 # FINISH

@@ -27,6 +27,11 @@ switch $step {
     hold {
         set mode func
         set input 5_4_2_eco_skew
+        set output 5_4_3_eco_hold
+    }
+    slew {
+        set mode func
+        set input 5_4_3_eco_hold
         set output 5_4_eco
     }
     survey {
@@ -37,7 +42,7 @@ switch $step {
         set input 5_3_antenna
     }
     default {
-        error "ECO_STEP is $step, not extract, clock, skew, hold or survey"
+        error "ECO_STEP is $step, not extract, clock, skew, hold, slew or survey"
     }
 }
 
@@ -246,6 +251,15 @@ proc clock_nets {} {
         }
     }
     return [dict values $nets]
+}
+
+# The names of the clock nets, as dictionary keys
+proc clock_net_names {} {
+    set names {}
+    foreach net [clock_nets] {
+        dict set names [$net getName] 1
+    }
+    return $names
 }
 
 proc slow_clock_nets {} {
@@ -976,10 +990,7 @@ proc report_pin {name} {
 }
 
 proc slow_data_nets {} {
-    set clock {}
-    foreach net [clock_nets] {
-        dict set clock [$net getName] 1
-    }
+    set clock [clock_net_names]
     sta::redirect_string_begin
     report_check_types -max_slew -max_count 5000
     set text [sta::redirect_string_end]
@@ -1140,6 +1151,102 @@ proc repair_data_slew {nets} {
         }
     }
     puts "data slew: $added buffers added, $resized drivers resized"
+}
+
+# SLEW ROUND
+# The slew round judges the hold round's data-net repair on the hold round's own extraction and mends the nets still
+# over ECO_MAX_SLEW at ss. On route-15 two stayed over the limit: a buf_8 that drove csb1 of u_ch1_bank2 with its
+# 85 antenna diodes at the far end of 335 um (0.092 pF of pins against 0.069 pF of wire; 0.584 ns at csb1), and a
+# buf_8 that stood beside its driver, since the half-way point lay over an SRAM, and drove 420 um of wire over it to
+# one buf_4 (0.165 pF of wire; 0.510 ns). A net whose load pins, diodes included, carry more capacitance than its
+# wire and lie within 100 um of each other (half-perimeter) gets a buf_8 beside them, just outside a macro's halo
+# where their middle lies in it, so that the long wire drives one input. Any other net has its driver made a buf_16
+# where it is a buffer, and gets a buf_16 beside its driver for all its loads where it is not.
+
+# The nets whose load pins carry more capacitance than their wire, read from the extraction before any edit
+proc pin_heavy_nets {nets} {
+    set heavy {}
+    foreach net $nets {
+        # The database's names hold the escapes that get_nets needs
+        set sta_net [get_nets -quiet [$net getName]]
+        if {[llength $sta_net] != 1} {
+            error "slew round: [$net getName] is not found once in the timing graph"
+        }
+        set pins [$sta_net pin_capacitance [sta::cmd_scene] max]
+        set wire [$sta_net wire_capacitance [sta::cmd_scene] max]
+        puts [format "slew round: %s, %.4f pF of load pins, %.4f pF of wire" [$net getName] [expr {$pins * 1e12}] \
+            [expr {$wire * 1e12}]]
+        if {$pins > $wire} {
+            dict set heavy [$net getName] 1
+        }
+    }
+    return $heavy
+}
+
+proc repair_remaining_slew {nets heavy} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set strongest [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+    set counts {beside_loads 0 resized 0 beside_driver 0}
+    set added 0
+    foreach net $nets {
+        set driver NULL
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list $iterm $x $y]
+            }
+        }
+        if {$driver eq "NULL" || ![llength $loads]} {
+            error "slew round: [$net getName] has no driver or no loads"
+        }
+        set inst [$driver getInst]
+        lassign [$driver getAvgXY] found driver_x driver_y
+        if {[[$inst getMaster] isBlock]} {
+            lassign [beside_macro [$inst getBBox] $driver_x $driver_y] driver_x driver_y
+        }
+        set close [expr {[span [lrange $loads 1 end] {*}[lrange [lindex $loads 0] 1 2]] <= 100 * $dbu}]
+        if {[dict exists $heavy [$net getName]] && $close} {
+            set kind beside_loads
+            set master sky130_fd_sc_hd__buf_8
+            lassign [middle $loads] x y
+            lassign [data_buffer_point $x $y $x $y] x y
+        } elseif {[string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} {
+            if {[$inst getMaster] eq $strongest} {
+                puts "slew round: [$net getName] is driven by a buf_16 already and is left"
+                continue
+            }
+            puts [format "slew round: %s, %s to buf_16, drives %d loads of %s" [$inst getName] \
+                [[$inst getMaster] getName] [llength $loads] [$net getName]]
+            $inst swapMaster $strongest
+            dict incr counts resized
+            continue
+        } else {
+            set kind beside_driver
+            set master sky130_fd_sc_hd__buf_16
+            set x $driver_x
+            set y $driver_y
+        }
+        # The database's names hold the escapes that get_pins needs, as the report's names do not
+        set pins [lmap load $loads {
+            set iterm [lindex $load 0]
+            get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }]
+        set added [free_index eco_slew2 eco_slew2_net $added]
+        insert_buffer -buffer_cell $master -load_pins $pins -buffer_name eco_slew2_$added \
+            -net_name eco_slew2_net_$added -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        puts [format "slew round: eco_slew2_%d, a %s at (%.1f %.1f), %.0f um from %s/%s, takes %d loads of %s" \
+            $added [string range $master 17 end] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+            [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}] [$inst getName] \
+            [[$driver getMTerm] getName] [llength $pins] [$net getName]]
+        dict incr counts $kind
+        incr added
+    }
+    puts [format "slew round: %d buf_8 beside the loads, %d drivers made buf_16, %d buf_16 beside a driver" \
+        [dict get $counts beside_loads] [dict get $counts resized] [dict get $counts beside_driver]]
 }
 
 # SNAPSHOT
@@ -1317,10 +1424,7 @@ proc count_antennas {name} {
 proc thin_repeaters {} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set span [expr {$::env(ECO_REPEATER_SPAN) * $dbu}]
-    set clock {}
-    foreach net [clock_nets] {
-        dict set clock [$net getName] 1
-    }
+    set clock [clock_net_names]
     set removed {}
     set paths [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_KEEP) -group_path_count 100 \
         -endpoint_path_count 1 -sort_by_slack]
@@ -1366,6 +1470,8 @@ proc thin_repeaters {} {
     return [dict keys $removed]
 }
 
+# remove_buffers with no names takes out every buffer of the block, the clock tree's too, so an empty list is not
+# passed on.
 proc remove_repeaters {names} {
     if {[llength $names]} {
         remove_buffers {*}$names
@@ -1393,9 +1499,12 @@ if {$step eq "clock"} {
     set root_offset [root_offset]
 } elseif {$step eq "skew"} {
     set trims [skew_trims]
-} else {
+} elseif {$step eq "hold"} {
     set slow_data [slow_data_nets]
     set thinned [thin_repeaters]
+} else {
+    set slow_data [slow_data_nets]
+    set heavy [pin_heavy_nets $slow_data]
 }
 global_route -start_incremental
 
@@ -1410,10 +1519,12 @@ if {$step eq "clock"} {
     delay_core_branches $root_offset
 } elseif {$step eq "skew"} {
     insert_skew_trims $trims
-} else {
+} elseif {$step eq "hold"} {
     remove_repeaters $thinned
     repair_data_slew $slow_data
     repair_hold
+} else {
+    repair_remaining_slew $slow_data $heavy
 }
 
 legalize $snapshot
