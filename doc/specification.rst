@@ -603,6 +603,14 @@ the routed database, with the same extraction rules and the same one-corner sess
   0.509 ns. Each listed hold endpoint then gets one delay cell right ahead of its pin, the smallest of five that
   covers its worst deficit at every corner, provided that the cell's delay at ss leaves 0.1 ns of the endpoint's
   setup slack in either mode.
+* Slew round at ss, on the hold round's own extraction. Each data net that still has a load pin over 0.45 ns is
+  mended once more. A net whose load pins, antenna diodes included, carry more capacitance than its wire and lie
+  within 100 um of each other gets a buf_8 beside them, just outside a macro's halo where their middle lies in it,
+  so that the long wire drives a single input. Any other net has its driver made a buf_16 where it is a buffer, and
+  gets a buf_16 beside its driver for all its loads where it is not. route-15's hold round left two nets over the
+  limit of sign-off: a buf_8 driving csb1 of u_ch1_bank2 with 85 antenna diodes at the far end of 335 um
+  (0.092 pF of pins, 0.069 pF of wire, 0.584 ns at the pin), and a buf_8 that the half-way rule had put beside its
+  driver, since the half-way point lay over an SRAM, under 420 um of wire (0.510 ns).
 
 Each round removes the fill, legalizes only the new and changed cells, destroys the wires of the nets whose pins
 changed, routes them globally and in detail, and repairs antennas on the routed wires up to twice. Where the router
