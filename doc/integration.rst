@@ -11,8 +11,9 @@ Release 1.1 (tag ``v1.1``, commit a26cf94) is not signed off: of the own checks,
 (README, signoff/pending), while ``signoff run --release`` passes on route-14 (runs/release-1.1.rst). These notes
 describe release 1.1's views. Its timing of paths into and out of the SRAMs rests on the macro's typical view with
 10% at every corner, so those setup and hold figures are estimates. Main times the macro by corner (K-clock
-resampler specification, Timing budgets); its block, route-15 (runs/route-15.rst), is not released, because
-sign-off's electrical check fails on 6 slew pins there, and its SRAM paths are estimates too. The figures below come
+resampler specification, Timing budgets); its block, route-16 (runs/route-16.rst), is not released, because
+sign-off's SRAM derate items stand open as 'tool:' rows and a release needs none open, and its SRAM paths are
+estimates too. The figures below come
 from route-14 (runs/route-14.rst), built from a clean clone with ``make signoff``, whose ``make views`` and ``make
 views-check`` ran on the final database (``6_final.odb``, SHA-256 beginning e403d28f) with sign-off's SPEF of each
 corner. The views' record names commit 9d049fc, with no uncommitted change to the constraints or the flow scripts

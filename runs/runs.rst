@@ -186,3 +186,13 @@ records stand for what ran, and cannot be rebuilt from here.
        three builds of the stage
      - 0 (router, drc); 0 antenna nets; 6 pins over the slew limit at ss
      - 489,857 (final, with taps)
+   * - `route-16 <route-16.rst>`_
+     - 2ba9106 (route-15's clone fast-forwarded; every stage up to the antenna stage up to date by its stamps; the
+       record's second sign-off run at 8e4cfc8, which removes two pending rows only)
+     - ECO stage from its extraction, GDS, sign-off (SIGNOFF OPEN: sdc 'tool:' rows), own checks
+     - +0.415 (extracted, sign-off; SRAM derated by corner; an SRAM read address path)
+     - 0
+     - +0.053 (func and shift, ff)
+     - as route-15 (no global route ran)
+     - 0 (router, drc); 0 antenna nets; 0 pins over any electrical limit
+     - 489,885 (final, with taps)
