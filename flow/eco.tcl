@@ -1074,35 +1074,64 @@ proc data_buffer_point {driver_x driver_y group_x group_y} {
     return [list $driver_x $driver_y]
 }
 
+# A data net's driver and its input pins, each as {iterm x y} in database units; a net without either stops the round
+proc net_ends {net round} {
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    if {$driver eq "NULL" || ![llength $loads]} {
+        error "$round: [$net getName] has no driver or no loads"
+    }
+    return [list $driver $loads]
+}
+
+# The point that a buffer for a driver counts from: its pin, or just outside the halo for a macro's pin
+proc driver_point {driver} {
+    lassign [$driver getAvgXY] found x y
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+        return [beside_macro [$inst getBBox] $x $y]
+    }
+    return [list $x $y]
+}
+
+# The timing graph's pins of a group of loads. The database's names hold the escapes that get_pins needs, as the
+# report's names do not.
+proc load_pins {group} {
+    return [lmap load $group {
+        set iterm [lindex $load 0]
+        get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]
+}
+
 proc repair_data_slew {nets} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set added 0
     set resized 0
     foreach net $nets {
-        set driver NULL
+        lassign [net_ends $net "data slew"] driver ends
         set loads {}
         set diodes {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } elseif {[$iterm isInputSignal]} {
-                lassign [$iterm getAvgXY] found x y
-                if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} {
-                    lappend diodes [list $iterm $x $y]
-                } else {
-                    lappend loads [list $iterm $x $y]
-                }
+        foreach load $ends {
+            if {[string match *diode* [[[[lindex $load 0] getInst] getMaster] getName]]} {
+                lappend diodes $load
+            } else {
+                lappend loads $load
             }
         }
-        if {$driver eq "NULL" || ![llength $loads]} {
+        if {![llength $loads]} {
             error "data slew: [$net getName] has no driver or no loads"
         }
-        lassign [$driver getAvgXY] found driver_x driver_y
+        lassign [driver_point $driver] driver_x driver_y
         set inst [$driver getInst]
-        if {[[$inst getMaster] isBlock]} {
-            lassign [beside_macro [$inst getBBox] $driver_x $driver_y] driver_x driver_y
-        }
         set all [concat $loads $diodes]
         if {[span $all $driver_x $driver_y] <= 100 * $dbu && ![[$inst getMaster] isBlock]} {
             set larger [larger_master [$inst getMaster]]
@@ -1134,11 +1163,7 @@ proc repair_data_slew {nets} {
         foreach group $groups {
             lassign [middle $group] group_x group_y
             lassign [data_buffer_point $driver_x $driver_y $group_x $group_y] x y
-            # The database's names hold the escapes that get_pins needs, as the report's names do not
-            set pins [lmap load $group {
-                set iterm [lindex $load 0]
-                get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-            }]
+            set pins [load_pins $group]
             set added [free_index eco_slew eco_slew_net $added]
             insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pins \
                 -buffer_name eco_slew_$added -net_name eco_slew_net_$added \
@@ -1190,24 +1215,9 @@ proc repair_remaining_slew {nets heavy} {
     set counts {beside_loads 0 resized 0 beside_driver 0}
     set added 0
     foreach net $nets {
-        set driver NULL
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } elseif {[$iterm isInputSignal]} {
-                lassign [$iterm getAvgXY] found x y
-                lappend loads [list $iterm $x $y]
-            }
-        }
-        if {$driver eq "NULL" || ![llength $loads]} {
-            error "slew round: [$net getName] has no driver or no loads"
-        }
+        lassign [net_ends $net "slew round"] driver loads
+        lassign [driver_point $driver] driver_x driver_y
         set inst [$driver getInst]
-        lassign [$driver getAvgXY] found driver_x driver_y
-        if {[[$inst getMaster] isBlock]} {
-            lassign [beside_macro [$inst getBBox] $driver_x $driver_y] driver_x driver_y
-        }
         set close [expr {[span [lrange $loads 1 end] {*}[lrange [lindex $loads 0] 1 2]] <= 100 * $dbu}]
         if {[dict exists $heavy [$net getName]] && $close} {
             set kind beside_loads
@@ -1230,11 +1240,7 @@ proc repair_remaining_slew {nets heavy} {
             set x $driver_x
             set y $driver_y
         }
-        # The database's names hold the escapes that get_pins needs, as the report's names do not
-        set pins [lmap load $loads {
-            set iterm [lindex $load 0]
-            get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        }]
+        set pins [load_pins $loads]
         set added [free_index eco_slew2 eco_slew2_net $added]
         insert_buffer -buffer_cell $master -load_pins $pins -buffer_name eco_slew2_$added \
             -net_name eco_slew2_net_$added -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
