@@ -12,6 +12,14 @@ electrical rows of signoff/pending, which nothing failed under any more ("remove
 and ``make signoff SIGNOFF_FLAGS=--record`` ran again in the same clone with every stage up to date; the figures
 below are from that second run unless said otherwise.
 
+90ad313 then gave the hold round's data-net repair and the slew round shared helpers in flow/eco.tcl, with no change
+of behaviour intended. ``make signoff SIGNOFF_FLAGS=--record`` ran a third time in the same clone at 90ad313: the ECO
+stage ran again from its extraction, its hold and slew rounds' logs and after reports came out the same line for line
+(times aside), and the final DEF has the same SHA-256 (9c2f17ea) as at 2ba9106. Sign-off gave SIGNOFF OPEN again with
+the same figures (only the RTL simulation's run time differs), and the own checks' lines (clock-check, macro-timing,
+sram-derate) are the same; idle power, utilization, four-state, scan shift and views-check pass with the same
+figures.
+
 Sign-off (build/signoff/kclock_resampler/report.json, second run)::
 
     PASS  lock, design, size, structure, bench, equiv, crossings, parasitics, electrical, slack, antenna, corners,

@@ -188,7 +188,8 @@ records stand for what ran, and cannot be rebuilt from here.
      - 489,857 (final, with taps)
    * - `route-16 <route-16.rst>`_
      - 2ba9106 (route-15's clone fast-forwarded; every stage up to the antenna stage up to date by its stamps; the
-       record's second sign-off run at 8e4cfc8, which removes two pending rows only)
+       record's second sign-off run at 8e4cfc8, which removes two pending rows only; the ECO stage and sign-off again
+       at 90ad313, a refactor of flow/eco.tcl, with the same final DEF and figures)
      - ECO stage from its extraction, GDS, sign-off (SIGNOFF OPEN: sdc 'tool:' rows), own checks
      - +0.415 (extracted, sign-off; SRAM derated by corner; an SRAM read address path)
      - 0

@@ -10,7 +10,7 @@ clk_half and clk_qtr are made inside the block by two clock gates.
 
 ![routed layout](runs/images/route-16.png)
 
-Main (route-16, built at 2ba9106) is **not signed off**. `make signoff` on it gives SIGNOFF OPEN
+Main (route-16, built at 2ba9106 and again at 90ad313 with the same final DEF) is **not signed off**. `make signoff` on it gives SIGNOFF OPEN
 (runs/route-16.rst): every sign-off check passes but the sdc check's SRAM derate items, which stand open as 'tool:'
 rows (below), and `make clock-check` misses the 3.5 ns insertion limit at ss after three attempts; both stand in
 signoff/pending.
