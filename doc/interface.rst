@@ -128,9 +128,11 @@ latency from a fringe edge to its beat is not specified. Beats leave in the orde
 beat of every line carries ``tlast``.
 
 At one fringe edge per cycle, a line end needs 4 valid words without a k-sample before the next line's first
-k-sample, and 7 when a ``div_sync`` restart out of phase fell in the line (specification, Packer). When the k-clock
-runs through the trigger, ``BLANK`` of 24 or more gives 4 such words and 36 or more gives 7. With fewer, the packer
-queue can overflow: k-samples are dropped and ``STATUS.PACKER_OVERFLOW`` is set.
+k-sample, and 7 when one ``div_sync`` restart out of phase counts for the line (specification, Packer). A restart
+captured at edge *E0* counts for the line of the first word with a k-sample captured at or after edge *E0 - 17*, which
+can be the line before the one in which it falls at the ports. When the k-clock runs through the trigger, ``BLANK``
+of 24 or more gives 4 such words and 36 or more gives 7. With fewer, or with a second restart out of phase counted
+for one line, the packer queue can overflow: k-samples are dropped and ``STATUS.PACKER_OVERFLOW`` is set.
 
 Line end at a full queue
 ------------------------

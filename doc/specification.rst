@@ -246,10 +246,13 @@ At one edge per cycle the stream takes lanes exactly as fast as k-samples come, 
 clk_core cycles without a k-sample, one lane each. The up to 3 k-samples that a restart out of phase leaves queued,
 and the zero lanes that close a short line (up to 3, or a beat of zeros, 4), stay queued from line to line until such
 cycles drain them. So at one edge per cycle a line end needs 4 valid words without a k-sample before the next line's
-first k-sample, and 7 when a restart out of phase fell in the line. When the k-clock runs through the trigger, the
-first word of the sweep has interval count 8 and an edge's interval is at most 3 above its word's count, so
-``BLANK`` >= 24 gives 4 such words and ``BLANK`` >= 36 gives 7. With fewer, or with a second restart out of phase in
-one line, the queue can overflow, depending on the line lengths and where the lines start against clk_qtr. A
+first k-sample, and 7 when one restart out of phase counts for the line. A restart captured at edge *E0* counts for
+the line of the first word with a k-sample captured at or after edge *E0 - 17*, which can be the line before the one
+in which it falls at the ports: the k-sample of *W(n)* enters the queue at edge *n + 18*, and the first clk_qtr edge
+that the restart takes away is due at *E0 + 1* at the earliest. When the k-clock runs through the trigger, the first
+word of the sweep has interval count 8 and an edge's interval is at most 3 above its word's count, so ``BLANK`` >= 24
+gives 4 such words and ``BLANK`` >= 36 gives 7. With fewer, or with a second restart out of phase counted for one
+line, the queue can overflow, depending on the line lengths and where the lines start against clk_qtr. A
 k-sample that finds the queue full is dropped. The later k-samples of its line take the following lanes, one lane
 earlier for each k-sample dropped, and the line still ends with its padding and ``tlast``. A line end that finds the
 queue full is lost (Interface specification, Line end at a full queue). Both set ``STATUS.PACKER_OVERFLOW``.
